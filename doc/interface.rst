@@ -1,0 +1,170 @@
+Iligan-LDV interface
+====================
+
+This is what is seen at the ports and registers of ``ldv_top``. Formats and
+rules of the datapath are in ``plan.rst``.
+
+Ports
+-----
+
+======  ==============  ===  =====  ==========  =========================================
+edge    port            dir  width  clock       meaning
+======  ==============  ===  =====  ==========  =========================================
+west    ``adc_data``    in   8      clk_core    sample, two's complement, every cycle
+east    ``vel_word``    out  32     clk_core    velocity word (``plan.rst``, Outputs)
+east    ``vel_valid``   out  1      clk_core    one-cycle strobe, one for each block
+east    ``len_pulse``   out  1      clk_core    one-cycle pulse for each length quantum
+east    ``len_dir``     out  1      clk_core    direction of the last length pulse
+north   ``reg_req``     in   1      clk_reg     request, held until ``reg_ack`` rises
+north   ``reg_write``   in   1      clk_reg     1 for a write
+north   ``reg_addr``    in   12     clk_reg     32-bit word address
+north   ``reg_wdata``   in   32     clk_reg     write data
+north   ``reg_ack``     out  1      clk_reg     acknowledge, held until ``reg_req`` falls
+north   ``reg_rdata``   out  32     clk_reg     read data, valid while ``reg_ack`` is high
+south   ``clk_core``    in   1                  140 MHz
+south   ``clk_reg``     in   1                  25 MHz, asynchronous to ``clk_core``
+south   ``rst_core_n``  in   1      async       core reset, active low
+south   ``rst_reg_n``   in   1      async       register port reset, active low
+south   ``scan_en``     in   1                  scan shift enable and clock-gate test enable
+south   ``scan_in``     in   8                  one bit for each scan chain
+south   ``scan_out``    out  8                  one bit for each scan chain, low unless ``scan_en``
+======  ==============  ===  =====  ==========  =========================================
+
+All outputs are driven straight from flip-flops.
+
+Register port
+-------------
+
+A transfer is a four-phase handshake in ``clk_reg``:
+
+1. The host sets ``reg_write``, ``reg_addr`` and (for a write)
+   ``reg_wdata``, and raises ``reg_req``. They must stay stable until
+   ``reg_ack`` rises.
+2. The port performs the access in ``clk_core`` and raises ``reg_ack``.
+   For a read, ``reg_rdata`` is valid from that edge until ``reg_ack``
+   falls.
+3. The host lowers ``reg_req``.
+4. The port lowers ``reg_ack``. The next request may be raised at the
+   ``clk_reg`` edge after ``reg_ack`` is seen low.
+
+Inside, the port registers the request in ``clk_reg`` and raises a
+request level, which reaches ``clk_core`` through a two-flop synchronizer.
+The core performs the access once, latches the read data into a held word
+and raises an acknowledge level, which returns through another two-flop
+synchronizer. ``reg_ack`` follows it. A transfer takes about nine
+``clk_reg`` cycles. ``reg_rdata`` is 0 after a write.
+
+Address map
+-----------
+
+Addresses are 32-bit word addresses. Unmapped addresses read 0 and ignore
+writes. Unused bits read 0.
+
+=============  ===================  ====  ============================================
+address        name                 type  contents
+=============  ===================  ====  ============================================
+``0x000``      ``CTRL``             rw    0 ENABLE, 1 CAPTURE_HOLD, 2 LOG_HOLD
+``0x001``      ``FIRST_BIN``        rw    5:0 first bin of the band
+``0x002``      ``OPEN_THRESHOLD``   rw    12:0 block energy that opens a burst
+``0x003``      ``CLOSE_THRESHOLD``  rw    12:0 block energy that keeps a burst open
+``0x004``      ``TOLERANCE``        rw    11:0 agreement tolerance, 1/256 bin
+``0x005``      ``BRAGG_SHIFT``      rw    14:0 Bragg shift, 1/256 bin
+``0x006``      ``FRINGE``           rw    15:0 fringe constant
+``0x007``      ``GAP_LIMIT``        rw    7:0 blocks carried as predicted
+``0x008``      ``LENGTH_SHIFT``     rw    5:0 length quantum is 2^LENGTH_SHIFT
+``0x010``      ``STATUS``           ro    0 enabled, 1 burst open, 2 capture stopped,
+                                          3 log stopped, 4 capture wrapped, 5 log wrapped
+``0x011``      ``LENGTH_LOW``       ro    31:0 of ``LENGTH``; a read latches 47:32
+``0x012``      ``LENGTH_HIGH``      ro    15:0 the bits 47:32 latched by ``LENGTH_LOW``
+``0x013``      ``LAST_WORD``        ro    the last velocity word
+``0x014``      ``WORD_COUNT``       ro    the word sequence number of the next word
+``0x015``      ``CAPTURE_POINTER``  ro    9:0 next capture word to be written
+``0x016``      ``LOG_POINTER``      ro    7:0 next log record to be written
+``0x017``      ``IDENT``            ro    7:0 ``BIN_COUNT``, 31:8 ``0x4C4456``
+``0x400`` to   capture words        ro    capture word ``address - 0x400``
+``0x7FF``
+``0x800`` to   log records          ro    record ``(address - 0x800) >> 2``,
+``0xBFF``                                 word ``address[1:0]``
+=============  ===================  ====  ============================================
+
+Reset values are 0, but for ``OPEN_THRESHOLD`` 2048, ``CLOSE_THRESHOLD``
+1024, ``TOLERANCE`` 64, ``FRINGE`` 4096 and ``GAP_LIMIT`` 4.
+
+Settings are snapshotted at the start of every block (``plan.rst``), so a
+write is used from the first block that starts after the core performs it.
+A read of a setting returns the value last written.
+
+Requests that meet
+------------------
+
+Host reads against capture writes
+    A capture read waits for a cycle in which its SRAM is not written. The
+    writer never waits. The word returned is the SRAM content at the read,
+    so while capture runs the host can see a word of either pass of the
+    ring. With capture stopped the ring does not change.
+
+Host reads against log writes
+    Likewise. A read of word 0 of a record reads both log SRAMs at one
+    address in one cycle, so all 128 bits come from the same record. It
+    latches them in a holding register. Reads of words 1 to 3 return the
+    holding register, whatever record their address names, and never
+    touch the SRAMs. A record is therefore never torn by a write.
+
+Length and status
+    A read of ``LENGTH_LOW`` latches bits 47:32 in the same cycle, so a read
+    of ``LENGTH_LOW`` then ``LENGTH_HIGH`` gives one value of ``LENGTH``.
+
+Hold bits
+    A hold bit is taken with the next block that starts after the write,
+    like every setting. The exact rules are in ``plan.rst`` (Capture, Log).
+
+Configuration writes during a burst
+    A setting changes at a block boundary only. A new ``FIRST_BIN``
+    restarts the bank there, so the next three words are not measured (the
+    window is not full). The burst stays open and the velocity history is
+    kept, so the host sees predicted words, up to ``GAP_LIMIT``.
+
+Resets
+------
+
+A reset of one domain alone:
+
+``rst_core_n``
+    Clears every register of the core, settings included, and stops
+    the run. The core's request synchronizer, its acknowledge level and its
+    held read word are not cleared: the handshake pauses during the reset
+    and goes on after it. An acknowledge level whose request has already
+    fallen may drop during the reset, as the handshake would do anyway.
+    While the reset lasts no access is performed, and no sample is taken.
+
+``rst_reg_n``
+    Clears the port's registers, and ``reg_ack`` and ``reg_rdata`` go low.
+    The port's request level is not cut short: if it is high, it stays high
+    until the core's acknowledge returns, and then falls. While the reset
+    lasts and until both levels are low again, the port takes no new
+    request.
+
+The minimum length of ``rst_core_n`` is 8 ``clk_core`` cycles, and of
+``rst_reg_n`` 4 ``clk_reg`` cycles. Both cover the two-flop reset
+synchronizer and the clearing of every pipeline.
+
+Outcome of a reset in each cycle of a transfer:
+
+=================================================  =====================  ========================================
+reset falls                                        ``rst_core_n``         ``rst_reg_n``
+=================================================  =====================  ========================================
+before the port has registered ``reg_req``        nothing is performed   nothing is performed
+after the request level rose, before the core     performed once, after  performed once; ``reg_ack`` stays low
+performed the access                               the reset ends         and the read data is dropped
+after the core performed it, before ``reg_ack``   performed once, before performed once; ``reg_ack`` stays low
+rose                                               the reset              and the read data is dropped
+while ``reg_ack`` is high                          performed once;        performed once; ``reg_ack`` falls
+                                                   ``reg_ack`` stays high with the reset
+                                                   until ``reg_req``
+                                                   falls
+=================================================  =====================  ========================================
+
+A write that was performed before a core reset is then cleared by the reset,
+so the register reads its reset value. A read acknowledged before a core
+reset keeps its data until ``reg_ack`` falls. The first request after
+either reset ends is served normally.

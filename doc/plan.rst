@@ -1,0 +1,367 @@
+Iligan-LDV burst processor: specification
+==========================================
+
+Iligan-LDV is the burst processor of a laser Doppler surface-speed sensor.
+It takes one 8-bit two's complement sample per ``clk_core`` cycle from the
+ADC, finds Doppler bursts, measures the burst frequency twice (a modulated
+sliding DFT and a zero-crossing counter) and sends one velocity word every
+16 cycles. A host reads and writes it through a request/acknowledge port on
+``clk_reg``. It is hardened as one flat macro, ``ldv_top``, on IHP SG13G2 at
+140 MHz.
+
+This document is the specification. The reference model
+(``model/ldv_model.py``) implements every rule below bit for bit, and the
+testbench compares the RTL and the netlists against it. Ports, registers and
+the host-visible behaviour are in ``interface.rst``.
+
+Samples, blocks and runs
+------------------------
+
+A *sample* is the value on ``adc_data`` registered by the input stage.
+Samples are grouped into *blocks* of 16. The block counter runs from the end
+of a core reset, whether the block is enabled or not. When ``rst_core_n``
+rises between two ``clk_core`` edges, the sample registered at the third
+rising edge after it is sample 0 of the first block. Each block is taken
+with the ``CTRL.ENABLE`` of its snapshot: a block taken with the enable clear
+is not processed and gives no word, no log record and no capture write. A
+*run* is a sequence of enabled blocks between two disabled ones.
+
+Every setting is taken at the start of a block. A register written by the
+host is *snapshotted* when the first sample of a block is registered, and
+that snapshot travels with the block through the whole pipeline. So a write
+is used from the first block that starts after it, by every stage, and a
+block is never processed with a mix of old and new settings.
+
+A *restart* clears the window fill counter, the phase counters and the
+accumulators at the first sample of a block. It happens
+
+* at the first block of every run (enable, or the end of a core reset with
+  the enable set),
+* at the first block that uses a new ``FIRST_BIN`` value.
+
+Blocks are numbered from the restart, ``b = 0, 1, 2, ...``, and sample
+``n = 16 b + j`` is sample ``j`` (0 to 15) of block ``b``. The window of
+block ``b`` is the 64 samples that end with its last sample. It is *full*
+when ``b >= 3``. A block with ``b < 3`` never gives a valid estimate.
+
+At a run start (but not at a ``FIRST_BIN`` restart) the DC filter, the
+energy detector and the velocity history are cleared as well.
+
+When the enable is cleared, every block taken with the enable set is still
+processed to the end: its word, log record and capture writes all come out.
+
+Conditioner
+-----------
+
+DC removal is a first-order tracking filter with an 19-bit signed state
+``dc`` (cleared at a run start):
+
+.. code-block:: text
+
+   e(n)    = 4 x(n) - (dc >>> 8)              (arithmetic shift, floor)
+   y(n)    = e(n) saturated to [-511, +511]   (10-bit signed)
+   dc     <= dc + e(n)
+
+``e`` is never outside [-1024, +1023] and ``dc`` never leaves
+[-131328, +131327], so neither wraps.
+
+The energy detector works on whole blocks. ``E(b)`` is the sum of ``|y|``
+over the 16 samples of block ``b`` (13 bits, at most 8176). The burst state
+``open(b)`` follows with hysteresis:
+
+.. code-block:: text
+
+   open(b) = E(b) >= CLOSE_THRESHOLD   if open(b-1)
+   open(b) = E(b) >= OPEN_THRESHOLD    otherwise
+
+with ``open(-1) = 0`` at a run start. The state is kept across a
+``FIRST_BIN`` restart. A *burst* is a maximal sequence of blocks of one run
+with ``open = 1``.
+
+Window
+------
+
+The window holds the last 64 values of ``y``. For each sample it gives the
+window difference
+
+.. code-block:: text
+
+   d(n) = y(n) - y(n-64)          (11-bit signed, [-1022, +1022])
+
+where ``y(n-64)`` reads as zero for the first 64 samples after a restart
+(``n < 64``).
+
+Spectral bank
+-------------
+
+The bank has ``BIN_COUNT`` bins (12 to 20, set in ``ldv_top``; 16 is the
+planned value). Bin ``i`` (0 to ``BIN_COUNT - 1``) computes DFT bin
+``k = FIRST_BIN + i`` (``FIRST_BIN`` is 6 bits, so ``k`` is 0 to 82).
+The bin step is fixed at one, because a 64-sample window has nulls at whole
+bins and a wider step leaves tones between computed bins unseen.
+
+Each bin keeps a 6-bit phase ``p = (k n) mod 64``, which is zero at the
+restart sample and steps by ``k mod 64`` each sample. The twiddle table is
+the 7-bit quarter-wave table ``Q``:
+
+====  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+q      0   1   2   3   4   5   6   7   8   9  10  11  12  13  14  15  16
+Q(q)   0   6  12  18  24  30  35  40  45  49  52  56  58  60  62  63  63
+====  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+
+``Q(q) = round(63 sin(2 pi q / 64))``. The sine ``S(p)`` is ``Q(p)`` for
+``p`` 0 to 16, ``Q(32-p)`` for 17 to 31, ``-Q(p-32)`` for 32 to 48 and
+``-Q(64-p)`` for 49 to 63. The cosine is ``C(p) = S((p + 16) mod 64)``.
+Both lie in [-63, +63].
+
+Each bin has two exact 22-bit signed accumulators:
+
+.. code-block:: text
+
+   re <= re + d(n) C(p(n))
+   im <= im + d(n) S(p(n))
+
+At the restart sample both accumulators load the product alone (the old sum
+is discarded). Because ``(k (n - 64)) mod 64 = (k n) mod 64``, a sample
+leaves the window with the twiddle it entered with, so after the fill ``re``
+and ``im`` are exactly the DFT of the 64 samples in the window, up to a
+rotation. The largest windowed sum is 64 x 511 x 63 = 2,060,352 < 2^21, so
+22 bits never wrap.
+
+At the end of each block (after its last sample has been added) each bin
+gives its magnitude
+
+.. code-block:: text
+
+   m = max(|re|, |im|) + (min(|re|, |im|) >> 1)     (22-bit unsigned)
+
+Peak scan and interpolation
+---------------------------
+
+Every block, the scan picks the bin index ``ip`` with the largest ``m``;
+of equal magnitudes the lowest index wins. Its neighbours are
+``m_lo = m(ip - 1)`` and ``m_hi = m(ip + 1)``, read as zero beyond the band.
+The peak is at a *band edge* when ``ip = 0`` or ``ip = BIN_COUNT - 1``.
+
+The fraction is a parabolic interpolation:
+
+.. code-block:: text
+
+   N = m_hi - m_lo                    (signed)
+   D = 2 m0 - m_lo - m_hi             (D >= |N| >= 0)
+   q = floor(128 |N| / D)             (0 to 128; q = 0 when D = 0)
+   frac = sign(N) q, saturated to +127
+
+``frac`` is in 1/256 of a bin, in [-127, +127]. Because the lowest index wins
+a tie, ``m0 > m_lo``, so ``frac = -128`` cannot occur, while a tie with the
+upper neighbour gives exactly +128, which saturates. ``D = 0`` happens only
+at a band edge with all three magnitudes zero.
+
+The DFT frequency, in 1/256 of a bin, is
+
+.. code-block:: text
+
+   F = 256 (FIRST_BIN + ip) + frac     (16-bit signed)
+
+Zero-crossing counter
+---------------------
+
+A sample is negative when ``y < 0`` (zero counts as positive). A crossing
+at sample ``m`` is a change of sign from ``m - 1`` to ``m``. Over the
+window of block ``b``, which starts at sample ``w = 16 b - 48``, the
+crossings at ``m = w + 1`` to ``w + 63`` are counted. Position ``j = m - w``
+(1 to 63) is the crossing's place in the window.
+
+* ``count``: the number of crossings (0 to 63),
+* ``first`` and ``last``: the lowest and highest ``j`` with a crossing
+  (0 when there is none),
+* ``span = last - first``.
+
+A tone of ``f`` cycles per sample, which is bin ``64 f``, makes about
+``2 f`` crossings a sample, so the zero-crossing frequency is
+``32 (count - 1) / span`` bins.
+
+Agreement and validity
+----------------------
+
+The two estimates agree when
+
+.. code-block:: text
+
+   | F span - 8192 (count - 1) |  <=  TOLERANCE span
+
+with ``TOLERANCE`` in 1/256 of a bin (12 bits). This is the cross-multiplied
+form of ``|F/256 - 32 (count - 1)/span| <= TOLERANCE/256`` and needs no
+divider.
+
+The estimate of block ``b`` is *valid* when all of these hold:
+
+* the window is full (``b >= 3``),
+* the burst is open (``open(b) = 1``),
+* the peak is not at a band edge,
+* ``D`` is not zero,
+* ``count >= 3`` and ``span > 0`` (one crossing gives 0/0, which would pass
+  any cross-multiplied test),
+* the two estimates agree.
+
+Velocity unit
+-------------
+
+For every block the velocity unit computes
+
+.. code-block:: text
+
+   fd = F - BRAGG_SHIFT                          (17-bit signed)
+   v  = sign(fd) floor((|fd| FRINGE + 2048) / 4096)
+   v  saturated to [-524287, +524287]            (20-bit signed)
+
+``BRAGG_SHIFT`` (15 bits) is the Bragg-cell shift in 1/256 of a bin and
+``FRINGE`` (16 bits) the fringe constant, so ``v`` is rounded half away from
+zero. The sign of ``fd`` is the direction of travel.
+
+Dropouts are carried by holding the last measured velocity. The history is
+``last_v``, a flag ``have_last`` and a gap counter ``gap``:
+
+==================================  ===============  ========  ============
+case                                word velocity    kind      history
+==================================  ===============  ========  ============
+estimate valid                      ``v``            measured  ``last_v = v``, ``have_last = 1``, ``gap = 0``
+invalid, ``have_last`` and
+``gap < GAP_LIMIT``                 ``last_v``       predicted ``gap = gap + 1``
+otherwise                           0                dropout   ``have_last = 0``
+==================================  ===============  ========  ============
+
+The history is cleared at a run start and kept across a ``FIRST_BIN``
+restart.
+
+Length is integrated in a 48-bit signed register ``LENGTH``, which adds the
+word velocity of every word and wraps. The length pulses divide it by a
+power of two: with ``s = min(LENGTH_SHIFT, 47)``, each word adds
+``delta = (LENGTH_new >>> s) - (LENGTH_old >>> s)`` to a signed pending
+count (saturated to [-32767, +32767]).
+
+Outputs
+-------
+
+Every block of a run gives one velocity word on ``vel_word`` with a
+one-cycle ``vel_valid``:
+
+=======  ==========================================================
+bits     field
+=======  ==========================================================
+19:0     word velocity, 20-bit signed
+20       direction, 1 when the word velocity is negative
+21       measured
+22       predicted
+23       dropout
+24       burst open (``open(b)``)
+31:25    word sequence number, low 7 bits
+=======  ==========================================================
+
+``vel_word`` holds its value between strobes.
+
+The latency is fixed at **35** ``clk_core`` cycles for every block and every
+``BIN_COUNT``. It counts from the edge that registers the last sample of a
+block at ``adc_data`` (edge 0) to the edge that presents that block's
+``vel_valid``. The word sequence number counts words from a core reset.
+
+The pending length count is updated at the edge that presents the word
+(``delta`` is added there). At every edge where the pending count is not
+zero and ``len_pulse`` is low, ``len_pulse`` rises for one cycle,
+``len_dir`` is set to 1 for a negative count (0 for positive) and the count
+moves one step towards zero. ``len_dir`` holds its value between pulses. So
+pulses come at most every other cycle, eight a block, and ``LENGTH_SHIFT``
+must be chosen so that ``|v| < 8 2^s`` for the pulses to keep up.
+
+Capture
+-------
+
+The four capture SRAMs form a ring of 1,024 words (4,096 samples). Word
+address ``a`` (10 bits) is word ``a[7:0]`` of SRAM ``a[9:8]``. A word holds
+four consecutive raw samples, the first in bits 7:0.
+
+The raw samples reach the writer through a delay line, so each block's
+fate is decided when it leaves the delay, with the verdicts of the five
+blocks after it already known. Block ``b`` of a burst is *kept* when some
+block ``b'`` of the same burst with ``b' <= b + 5`` has a valid estimate.
+A kept block is written as four words at the write pointer, which then
+advances by four and wraps. Nothing else is written, so kept data is only
+ever overwritten, oldest first, by later kept blocks.
+
+The hold bit ``CTRL.CAPTURE_HOLD`` is a setting like the others, taken with
+each block. For a block taken with the hold set:
+
+* if the block before it was not written, capture stops at once;
+* otherwise writing goes on while the blocks are kept, for at most 64 more
+  blocks (256 words, a quarter of the ring) from the first block taken with
+  the hold set; capture stops at the first block that is not written.
+
+Once stopped, nothing is written and ``STATUS.CAPTURE_STOPPED`` is 1, until
+a block is taken with the hold cleared. ``CAPTURE_POINTER`` always gives
+the next word to be written.
+
+Log
+---
+
+Every word also gives a 128-bit log record, written to the two log SRAMs
+at one address (low half in ``u_log_sram0``, high half in ``u_log_sram1``),
+in a ring of 256 records. ``LOG_POINTER`` is the next record to be written.
+With ``CTRL.LOG_HOLD`` taken with the block, the record is not written and
+``STATUS.LOG_STOPPED`` is 1. The sequence number counts on while held, so
+the host sees the gap.
+
+=========  ======  ============================================
+word       bits    field
+=========  ======  ============================================
+0          31:0    word sequence number
+1          31:0    the velocity word
+2          15:0    ``F``
+2          21:16   ``count``
+2          27:22   ``span``
+2          28      valid
+2          29      band edge
+2          30      ``D`` zero
+2          31      fewer than three crossings or ``span = 0``
+3          9:0     ``CAPTURE_POINTER`` when the record is written
+3          14:10   ``ip``
+3          31:15   ``m0`` bits 21:5
+=========  ======  ============================================
+
+Pipeline
+--------
+
+Edges count from the input register of a block's last sample.
+
+===========  ====================================================
+edge         stage
+===========  ====================================================
+0            input register
+1            DC removal, ``y``
+2            window difference ``d``, energy sum
+3            broadcast copies of ``d``, registered twiddles
+4 to 5       two-stage multiply
+6            accumulate (the bank's only loop)
+7 to 8       absolute values, then magnitude, at the block end
+9 to 12      peak tree and neighbour select
+13 to 22     interpolation set-up and serial divide
+23 to 26     frequency, cross-multiplied agreement, validity
+27 to 31     shift removal, fringe scaling, rounding, dropouts, length
+32 to 35     word format, two transport registers, output register
+===========  ====================================================
+
+Clocks and resets
+-----------------
+
+``clk_core`` runs the datapath, the SRAMs and the registers. ``clk_reg``
+runs only the host port. The two are asynchronous. Each reset is
+asynchronous at its pin and synchronized in its own domain by two
+flip-flops; every flip-flop then has a synchronous reset. The minimum
+lengths are 8 ``clk_core`` cycles for ``rst_core_n`` and 4 ``clk_reg``
+cycles for ``rst_reg_n``. The handshake across the clocks is never cut by
+either reset (``interface.rst`` gives the outcome in each case).
+
+Clock gating is by ``ldv_clock_gate`` on every register group that does not
+load each cycle. Each gate's enable is ORed with its domain's synchronized
+reset, so that the synchronous reset gets its clock edge, and its test
+enable is ``scan_en``. The conditioner, window and bank are gated as a whole
+once the last block of a run has left the bank.
