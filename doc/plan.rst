@@ -280,9 +280,12 @@ The four capture SRAMs form a ring of 1,024 words (4,096 samples). Word
 address ``a`` (10 bits) is word ``a[7:0]`` of SRAM ``a[9:8]``. A word holds
 four consecutive raw samples, the first in bits 7:0.
 
-The raw samples reach the writer through a delay line, so each block's
-fate is decided when it leaves the delay, with the verdicts of the five
-blocks after it already known. Block ``b`` of a burst is *kept* when some
+The raw samples reach the writer through a delay line of 128 samples, so
+each block's fate is decided when it leaves the delay, with the verdicts of
+the five blocks after it already known. Block ``b`` leaves the delay at
+cycle ``16 b + 128`` (counted from its first sample at edge 0). The verdict
+of block ``b + 5`` is known from cycle ``16 b + 121`` and that of ``b + 6``
+only from ``16 b + 137``, so the lookahead is exactly five blocks. Block ``b`` of a burst is *kept* when some
 block ``b'`` of the same burst with ``b' <= b + 5`` has a valid estimate.
 A kept block is written as four words at the write pointer, which then
 advances by four and wraps. Nothing else is written, so kept data is only
@@ -365,3 +368,82 @@ load each cycle. Each gate's enable is ORed with its domain's synchronized
 reset, so that the synchronous reset gets its clock edge, and its test
 enable is ``scan_en``. The conditioner, window and bank are gated as a whole
 once the last block of a run has left the bank.
+
+Every block moves through the pipeline with a few control flags (sample
+valid, block first and last, enable, restart), which are never clock-gated.
+The data registers of the conditioner, window and bank are gated as a whole
+and stay clocked until the last enabled block has left the bank, so a
+disabled block never freezes half-way and a later enable cannot release a
+stale block-end marker.
+
+Floorplan
+---------
+
+The outline is a rectangle twice as wide as tall. The six SRAMs sit in two
+rows along the north and south edges with their pins facing the logic band
+between them, and samples flow west to east.
+
+==================  ================  ===========  ==========================
+place               macros            orientation  size (um)
+==================  ================  ===========  ==========================
+north-west corner   CAP0, CAP1        R0           416.64 x 118.78 each
+south-west corner   CAP2, CAP3        MX           416.64 x 118.78 each
+north-east corner   LOG0              R0           784.48 x 118.78
+south-east corner   LOG1              MX           784.48 x 118.78
+==================  ================  ===========  ==========================
+
+Each SRAM row is 2 x 416.64 + 784.48 = 1,617.76 um long, so a die of about
+1,900 um leaves a gap of about 280 um between CAP1 and LOG0 (north) and
+between CAP3 and LOG1 (south). The north gap holds the register port pins
+and ``ldv_host_port``, the south gap the clock, reset and scan pins. The
+west edge carries ``adc_data`` and the east edge ``vel_word``, ``vel_valid``,
+``len_pulse`` and ``len_dir``, on Metal3. North and south pins are on Metal2
+or Metal4.
+
+The logic that faces an SRAM row (write registers, read flip-flops and the
+read pipeline) is placed in a strip about 120 um deep along the row's pin
+edge. The bank fills the middle of the band, the input stage, conditioner,
+window, zero-crossing counter and capture delay its west end, and
+interpolation, agreement, velocity and output its east end. Each SRAM keeps
+a halo of about 20 um on its pin side, and the narrow channel between
+side-by-side macros holds no standard cells.
+
+The macros take 4 x 49,489 + 2 x 93,181 = 384,318 um2. With the standard
+cells of the first synthesis (given in the README with the run that counted
+them), the core is sized for 53% utilization with the macros counted.
+
+Power grid
+----------
+
+The Metal1 rails run east to west, and so does Metal5, so Metal5 straps
+over the logic would never cross a rail. The rails are therefore tied by via
+stacks straight to TopMetal1 straps, which run north to south over the whole
+die and are the block's supply pins (``VDD``, ``VSS``). Metal5 straps are
+laid only over the two SRAM rows, as a macro grid across the SRAMs' Metal4
+supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), with a pitch and offset that
+suit the R0 and the MX row. Nothing is drawn on TopMetal2, which belongs to
+the chip. The static drop limit is 3% on each rail, fed where the chip's
+TopMetal2 grid crosses the TopMetal1 straps.
+
+Clocking and timing budget
+--------------------------
+
+At the slow corner (1.08 V, 125 C) the ``clk_core`` period of 7.142 ns
+loses 0.21 ns of setup uncertainty and 5% of derate on cells and nets,
+about 6.6 ns of usable path, or 12 to 15 gate levels after a scan
+flip-flop's 0.45 ns clock-to-output. The RTL splits every longer path.
+
+The SRAMs' clock-to-output is 5.15 to 5.3 ns at the slow corner, so every
+``A_DOUT`` goes straight into a flip-flop next to the pins. The SRAM clock
+pins are clocked about 0.8 ns ahead of the register mean at the slow
+corner, which gives the read path time back and pays most of the SRAM
+address and data hold (0.8 to 0.9 ns slow, 0.3 to 0.4 ns fast). Address and
+data setup is negative (about -0.7 ns) and absorbs the lead, while
+``A_MEN``, ``A_WEN`` and ``A_REN`` have a positive setup of 0.3 to 0.9 ns
+and are timed with it. Because the lead is built from buffer delay, it
+shrinks at the fast corner, so hold buffers on SRAM address and data pins
+are budgeted and the lead is measured at each corner in the run records.
+
+Port budgets count from the mean clock arrival at the registers. The ADC
+input has 7.142 - 2.9 - 0.21 = 4.03 ns inside the block, the east outputs
+3.33 ns, and the register port 20.8 ns of its 40 ns period.

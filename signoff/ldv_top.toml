@@ -1,0 +1,47 @@
+include = "signoff/ldv_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/ldv_top/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/ldv_top/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/ldv_top/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["flow/ldv_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/ldv_top.shift.sdc"]
+
+# The register port request and acknowledge levels cross through ldv_sync.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_port.request_level", "u_regs.acknowledge_level"]
+reason = "four-phase handshake levels between clk_reg and clk_core"
+
+# Address, write flag and data are held while the request level is high,
+# and the response word while the acknowledge level is high.
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_port.request_write", "u_host_port.request_address", "u_host_port.request_data", "u_regs.response_data"]
+reason = "held words qualified by the synchronized handshake levels"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, synchronized by ldv_reset_sync"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
