@@ -58,7 +58,9 @@ Address map
 -----------
 
 Addresses are 32-bit word addresses. Unmapped addresses read 0 and ignore
-writes. Unused bits read 0.
+writes, and so do read-only addresses. Unused bits read 0 and ignore
+writes. Every field is unsigned. ``STATUS.BURST_OPEN`` is ``open`` of the
+newest enabled block evaluated.
 
 =============  ===================  ====  ============================================
 address        name                 type  contents

@@ -177,6 +177,10 @@ crossings at ``m = w + 1`` to ``w + 63`` are counted. Position ``j = m - w``
   (0 when there is none),
 * ``span = last - first``.
 
+The counter restarts with the window. Samples before a restart read as
+zero (positive), so a crossing at the restart sample is counted when that
+sample is negative, and no crossing lies before it.
+
 A tone of ``f`` cycles per sample, which is bin ``64 f``, makes about
 ``2 f`` crossings a sample, so the zero-crossing frequency is
 ``32 (count - 1) / span`` bins.
@@ -235,7 +239,8 @@ The history is cleared at a run start and kept across a ``FIRST_BIN``
 restart.
 
 Length is integrated in a 48-bit signed register ``LENGTH``, which adds the
-word velocity of every word and wraps. The length pulses divide it by a
+word velocity of every word and wraps. ``LENGTH`` and the pending pulse
+count are cleared only by a core reset, not at a run start. The length pulses divide it by a
 power of two: with ``s = min(LENGTH_SHIFT, 47)``, each word adds
 ``delta = (LENGTH_new >>> s) - (LENGTH_old >>> s)`` to a signed pending
 count (saturated to [-32767, +32767]).
@@ -265,11 +270,12 @@ The latency is fixed at **35** ``clk_core`` cycles for every block and every
 block at ``adc_data`` (edge 0) to the edge that presents that block's
 ``vel_valid``. The word sequence number counts words from a core reset.
 
-The pending length count is updated at the edge that presents the word
-(``delta`` is added there). At every edge where the pending count is not
-zero and ``len_pulse`` is low, ``len_pulse`` rises for one cycle,
-``len_dir`` is set to 1 for a negative count (0 for positive) and the count
-moves one step towards zero. ``len_dir`` holds its value between pulses. So
+The pending length count ``P`` is updated at every edge. A pulse is
+issued at an edge when ``P`` (before the edge) is not zero and ``len_pulse``
+is low: ``len_pulse`` rises for one cycle, ``len_dir`` is set to 1 for a
+negative ``P`` (0 for positive) and the step is one towards zero. At the
+edge that presents a word, that word's ``delta`` is added as well, so
+``P <= sat(P - step + delta)``. ``len_dir`` holds its value between pulses. So
 pulses come at most every other cycle, eight a block, and ``LENGTH_SHIFT``
 must be chosen so that ``|v| < 8 2^s`` for the pulses to keep up.
 
@@ -294,14 +300,19 @@ ever overwritten, oldest first, by later kept blocks.
 The hold bit ``CTRL.CAPTURE_HOLD`` is a setting like the others, taken with
 each block. For a block taken with the hold set:
 
-* if the block before it was not written, capture stops at once;
-* otherwise writing goes on while the blocks are kept, for at most 64 more
-  blocks (256 words, a quarter of the ring) from the first block taken with
-  the hold set; capture stops at the first block that is not written.
+* if the block before it (in time, a disabled block counting as not
+  written) was not written, capture stops at once;
+* otherwise writing goes on while the blocks are kept, for at most 64
+  blocks (256 words, a quarter of the ring) counting the first block taken
+  with the hold set, so blocks ``H`` to ``H + 63`` may be written and
+  ``H + 64`` is not; capture stops at the first block that is not written.
+
+A burst ends at a run boundary, but not at a ``FIRST_BIN`` restart.
 
 Once stopped, nothing is written and ``STATUS.CAPTURE_STOPPED`` is 1, until
 a block is taken with the hold cleared. ``CAPTURE_POINTER`` always gives
-the next word to be written.
+the next word to be written. ``STATUS.CAPTURE_WRAPPED`` is set when the
+pointer wraps from 1020 to 0 and is cleared only by a core reset.
 
 Log
 ---
@@ -309,8 +320,10 @@ Log
 Every word also gives a 128-bit log record, written to the two log SRAMs
 at one address (low half in ``u_log_sram0``, high half in ``u_log_sram1``),
 in a ring of 256 records. ``LOG_POINTER`` is the next record to be written.
-With ``CTRL.LOG_HOLD`` taken with the block, the record is not written and
-``STATUS.LOG_STOPPED`` is 1. The sequence number counts on while held, so
+With ``CTRL.LOG_HOLD`` taken with the block, the record is not written, and
+``STATUS.LOG_STOPPED`` gives the hold of the newest word.
+``STATUS.LOG_WRAPPED`` is set when the pointer wraps from 255 to 0 and is
+cleared only by a core reset. The sequence number counts on while held, so
 the host sees the gap.
 
 =========  ======  ============================================
@@ -325,7 +338,7 @@ word       bits    field
 2          29      band edge
 2          30      ``D`` zero
 2          31      fewer than three crossings or ``span = 0``
-3          9:0     ``CAPTURE_POINTER`` when the record is written
+3          9:0     capture pointer after the decisions of blocks up to ``b - 6``
 3          14:10   ``ip``
 3          31:15   ``m0`` bits 21:5
 =========  ======  ============================================
