@@ -132,41 +132,56 @@ Resets
 A reset of one domain alone:
 
 ``rst_core_n``
-    Clears every register of the core, settings included, and stops
-    the run. The core's request synchronizer, its acknowledge level and its
-    held read word are not cleared: the handshake pauses during the reset
-    and goes on after it. An acknowledge level whose request has already
-    fallen may drop during the reset, as the handshake would do anyway.
-    While the reset lasts no access is performed, and no sample is taken.
+    Clears every register of the core, settings included, and stops the
+    run. The core's request synchronizer, its acknowledge level and its held
+    read word are not cleared, so the handshake pauses during the reset and
+    goes on after it. An acknowledge level whose request has already fallen
+    may drop during the reset, as the handshake would do anyway. While the
+    reset lasts no access is performed and no sample is taken. A request
+    that is pending when the reset ends is performed then, once.
 
 ``rst_reg_n``
-    Clears the port's registers, and ``reg_ack`` and ``reg_rdata`` go low.
-    The port's request level is not cut short: if it is high, it stays high
-    until the core's acknowledge returns, and then falls. While the reset
-    lasts and until both levels are low again, the port takes no new
-    request.
+    Clears the port's registers, its request level included, and
+    ``reg_ack`` and ``reg_rdata`` go low. A request level that was high is
+    always seen by the core, because it was high for at least one
+    ``clk_reg`` cycle (40 ns, over five ``clk_core`` cycles), so the
+    core performs that access once and drops its acknowledge again when the
+    level has fallen. The port takes no new request until the reset has
+    ended and the synchronized acknowledge is low.
 
 The minimum length of ``rst_core_n`` is 8 ``clk_core`` cycles, and of
 ``rst_reg_n`` 4 ``clk_reg`` cycles. Both cover the two-flop reset
-synchronizer and the clearing of every pipeline.
+synchronizer and the clearing of every pipeline, and the second also covers
+the acknowledge's round trip, so the port is idle when its reset ends. At
+power-up both resets are asserted, and ``rst_core_n`` must rise no earlier
+than ``rst_reg_n`` has been low for its minimum length while ``clk_reg``
+runs, since until then the port's request level is unknown.
 
-Outcome of a reset in each cycle of a transfer:
+The cycles below count from the synchronized reset, which acts two edges of
+its clock after the reset pin falls.
 
-=================================================  =====================  ========================================
-reset falls                                        ``rst_core_n``         ``rst_reg_n``
-=================================================  =====================  ========================================
-before the port has registered ``reg_req``        nothing is performed   nothing is performed
-after the request level rose, before the core     performed once, after  performed once; ``reg_ack`` stays low
-performed the access                               the reset ends         and the read data is dropped
-after the core performed it, before ``reg_ack``   performed once, before performed once; ``reg_ack`` stays low
-rose                                               the reset              and the read data is dropped
-while ``reg_ack`` is high                          performed once;        performed once; ``reg_ack`` falls
-                                                   ``reg_ack`` stays high with the reset
-                                                   until ``reg_req``
-                                                   falls
-=================================================  =====================  ========================================
+=================================================  ========================  ========================================
+the reset acts                                     ``rst_core_n``            ``rst_reg_n``
+=================================================  ========================  ========================================
+before the port has registered ``reg_req``        performed once, after     nothing is performed
+                                                   the reset ends, if the
+                                                   host still requests
+after the request level rose, before the core     performed once, after     performed once; ``reg_ack`` stays low
+performed the access                               the reset ends            and the read data is dropped
+after the core performed it, before ``reg_ack``   performed once, before    performed once; ``reg_ack`` stays low
+rose                                               the reset                 and the read data is dropped
+while ``reg_ack`` is high                          performed once;           performed once; ``reg_ack`` falls
+                                                   ``reg_ack`` stays high    with the reset
+                                                   until ``reg_req`` falls
+=================================================  ========================  ========================================
 
-A write that was performed before a core reset is then cleared by the reset,
-so the register reads its reset value. A read acknowledged before a core
-reset keeps its data until ``reg_ack`` falls. The first request after
-either reset ends is served normally.
+When both resets act together, an access whose request level was high is
+performed once if the core performed it before its own reset acted, and
+otherwise not at all, since the level falls before the core reset ends.
+In every case an access is never performed twice, ``reg_ack`` never rises
+for an access that a reset interrupted, and the first request after the
+resets end is served normally.
+
+A write that was performed before a core reset is then cleared by the
+reset, so the register reads its reset value. A read acknowledged before a
+core reset keeps its data until ``reg_ack`` falls.
