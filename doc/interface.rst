@@ -147,7 +147,9 @@ A reset of one domain alone:
     ``clk_reg`` cycle (40 ns, over five ``clk_core`` cycles), so the
     core performs that access once and drops its acknowledge again when the
     level has fallen. The port takes no new request until the reset has
-    ended and the synchronized acknowledge is low.
+    ended and the synchronized acknowledge is low. The host withdraws its
+    request when it sees ``rst_reg_n`` low, as a host in reset does, because
+    a request still held after the reset would be taken again.
 
 The minimum length of ``rst_core_n`` is 8 ``clk_core`` cycles, and of
 ``rst_reg_n`` 4 ``clk_reg`` cycles. Both cover the two-flop reset

@@ -373,8 +373,9 @@ runs only the host port. The two are asynchronous. Each reset is
 asynchronous at its pin and synchronized in its own domain by two
 flip-flops; every flip-flop then has a synchronous reset. The minimum
 lengths are 8 ``clk_core`` cycles for ``rst_core_n`` and 4 ``clk_reg``
-cycles for ``rst_reg_n``. The handshake across the clocks is never cut by
-either reset (``interface.rst`` gives the outcome in each case).
+cycles for ``rst_reg_n``. A reset never makes an access happen twice or
+leaves a transfer half done (``interface.rst`` gives the outcome in each
+cycle of a transfer).
 
 Clock gating is by ``ldv_clock_gate`` on every register group that does not
 load each cycle. Each gate's enable is ORed with its domain's synchronized
