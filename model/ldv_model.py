@@ -1,6 +1,6 @@
 """Bit-exact reference model of ldv_top, block by block and sample by sample."""
 
-BIN_COUNT = 16
+BIN_COUNT = 12
 BLOCK = 16
 WINDOW = 64
 LATENCY = 35

@@ -1,0 +1,65 @@
+# ORFS configuration for ldv_top on IHP SG13G2
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+RTL_DIR ?= $(abspath $(FLOW_DIR)/../rtl)
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = ldv_top
+export DESIGN_NICKNAME = ldv_top
+
+export VERILOG_FILES ?= $(sort $(wildcard $(RTL_DIR)/*.v))
+export SDC_FILE = $(FLOW_DIR)/ldv_top.flow.sdc
+export LDV_FLOW_DIR = $(FLOW_DIR)
+
+# SRAM views
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+CELL_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+
+# Synthesis maps against the slow corner, where clk_core has to close.
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+export NUM_CORES = 8
+
+# synthesis
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7142
+export SYNTH_ARGS = -noabc
+export REMOVE_ABC_BUFFERS = 1
+
+# Outline: 53% utilization with the SRAMs counted, twice as wide as tall.
+# With A = (cell area + 384,315 um2 of SRAM) / 0.53 and width W = 2 H,
+# W = sqrt(2 A). The first synthesis with scan flops and ties gives about
+# 1,030,000 um2 of cells, so A = 2.67 mm2 and the outline is 2,310 x 1,155 um
+# (the plan's 1,900 x 950 um held 572,000 um2). It is set again at RTL freeze.
+export DIE_WIDTH ?= 2310
+DIE_HEIGHT = $(shell awk 'BEGIN { print $(DIE_WIDTH) / 2 }')
+CORE_MARGIN_UM = 10
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = $(CORE_MARGIN_UM) $(CORE_MARGIN_UM) \
+                   $(shell awk 'BEGIN { print $(DIE_WIDTH) - $(CORE_MARGIN_UM), $(DIE_HEIGHT) - $(CORE_MARGIN_UM) }')
+
+# floorplan, scan, macros and power grid
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+# Placement is wirelength-driven; the chains are stitched after it by location.
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# Decap cells break the kit's rule M1.b, so the rows are filled with filler only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
