@@ -1005,7 +1005,7 @@ module ldv_tb;
         stop_run;
       end
       case_writes(0, gap);
-      target = 16 * write_block[gap] + 1 + 64;
+      target = 16 * write_block[gap] + 1 + 160;
       host_wait_cycle(target);
       if (word_next >= word_count || word_cycle(word_next) > cycle + 200) begin
         $display("BENCH FAIL: no words around cycle %0d of case %0s", cycle, source_name);
@@ -1061,7 +1061,7 @@ module ldv_tb;
       // length of an undisturbed transfer
       release_mode = MODE_IDLE;
       host_transfer(1'b1, 12'h006, 32'h1234, 0);
-      span_cycles = (($realtime - xfer_raise_edge) / period_ns) + 8;
+      span_cycles = $rtoi(($realtime - xfer_raise_edge) / period_ns) + 8;
 
       for (n = 1; n <= span_cycles; n = n + 1) begin
         value = 32'h8000 | (n * 32'h0123);
@@ -1127,7 +1127,7 @@ module ldv_tb;
         stop_run;
       end
       case_writes(0, gap);
-      host_wait_cycle(16 * write_block[gap] + 1 + 64);
+      host_wait_cycle(16 * write_block[gap] + 1 + 160);
       if (word_next >= word_count || word_cycle(word_next) > cycle + 200) begin
         $display("BENCH FAIL: no words around cycle %0d of case %0s", cycle, source_name);
         note_error;
@@ -1165,7 +1165,7 @@ module ldv_tb;
       acked_high = 0;
       whole = 0;
       host_transfer(1'b1, 12'h006, 32'h2345, 0);
-      span_cycles = (($realtime - xfer_raise_edge) / period_ns) + 8;
+      span_cycles = $rtoi(($realtime - xfer_raise_edge) / period_ns) + 8;
       other = 32'h2345;
 
       for (n = 1; n <= span_cycles; n = n + 1) begin
