@@ -1,0 +1,31 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner
+(1.08 V, 125 C) in mode ``func``, in ns. Placement figures use estimated
+parasitics and ideal clocks. Area is the placed instance area with the
+SRAMs, in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cells
+     - area
+   * - :doc:`r01_place`
+     - e880c83
+     - detailed placement, then a trial repair_timing
+     - -6.165 (+0.018 after repair)
+     - -540.1 (0.0 after repair)
+     - -0.671 (not repaired)
+     - 13.9% of tiles (placer's estimate)
+     - not run
+     - 58,964
+     - 1,284,455
