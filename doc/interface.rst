@@ -142,7 +142,9 @@ A reset of one domain alone:
 
 ``rst_reg_n``
     Clears the port's registers, its request level included, and
-    ``reg_ack`` and ``reg_rdata`` go low. A request level that was high is
+    ``reg_ack`` and ``reg_rdata`` go low. The held address, write flag and
+    data are cleared one ``clk_reg`` cycle after the level, so they are
+    stable for as long as the core can still see the level. A request level that was high is
     always seen by the core, because it was high for at least one
     ``clk_reg`` cycle (40 ns, over five ``clk_core`` cycles), so the
     core performs that access once and drops its acknowledge again when the
@@ -156,30 +158,45 @@ The minimum length of ``rst_core_n`` is 8 ``clk_core`` cycles, and of
 synchronizer and the clearing of every pipeline, and the second also covers
 the acknowledge's round trip, so the port is idle when its reset ends. At
 power-up both resets are asserted, and ``rst_core_n`` must rise no earlier
-than ``rst_reg_n`` has been low for its minimum length while ``clk_reg``
-runs, since until then the port's request level is unknown.
+than ``rst_reg_n`` has been low for its minimum length, with both clocks
+running, since until then the port's request level and the core's
+acknowledge level are unknown. The same order holds whenever both resets
+are applied together: ``rst_core_n`` stays low until ``rst_reg_n`` has been
+low for 4 ``clk_reg`` cycles, which makes the core's minimum 160 ns in a
+joint reset. The core's acknowledge level falls whenever its synchronized
+request is low, during a core reset too, so ``reg_ack`` never rises without
+a request.
 
-The cycles below count from the synchronized reset, which acts two edges of
-its clock after the reset pin falls.
+The cycles below count from the synchronized reset, which acts from the
+third edge of its clock after the reset pin falls, as it is released at the
+third edge after the pin rises.
 
-=================================================  ========================  ========================================
-the reset acts                                     ``rst_core_n``            ``rst_reg_n``
-=================================================  ========================  ========================================
-before the port has registered ``reg_req``        performed once, after     nothing is performed
-                                                   the reset ends, if the
-                                                   host still requests
-after the request level rose, before the core     performed once, after     performed once; ``reg_ack`` stays low
-performed the access                               the reset ends            and the read data is dropped
-after the core performed it, before ``reg_ack``   performed once, before    performed once; ``reg_ack`` stays low
-rose                                               the reset                 and the read data is dropped
-while ``reg_ack`` is high                          performed once;           performed once; ``reg_ack`` falls
-                                                   ``reg_ack`` stays high    with the reset
-                                                   until ``reg_req`` falls
-=================================================  ========================  ========================================
+.. list-table::
+   :header-rows: 1
 
-When both resets act together, an access whose request level was high is
-performed once if the core performed it before its own reset acted, and
-otherwise not at all, since the level falls before the core reset ends.
+   * - the reset acts
+     - ``rst_core_n``
+     - ``rst_reg_n``
+   * - before the port has registered ``reg_req``
+     - performed once, after the reset ends, if the host still requests
+     - nothing is performed
+   * - after the request level rose, before the core performed the access
+     - performed once, after the reset ends
+     - performed once, ``reg_ack`` stays low and the read data is dropped
+   * - after the core performed it, before ``reg_ack`` rose
+     - performed once, before the reset
+     - performed once, ``reg_ack`` stays low and the read data is dropped
+   * - while ``reg_ack`` is high
+     - performed once, ``reg_ack`` stays high until ``reg_req`` falls
+     - performed once, ``reg_ack`` falls with the reset
+   * - after ``reg_req`` fell, while ``reg_ack`` is still high
+     - performed once, ``reg_ack`` falls as usual
+     - performed once, ``reg_ack`` falls with the reset
+
+When both resets act together, in the order above, an access whose request
+level was high is performed once if the core performed it before its own
+reset acted, and otherwise not at all, since the level has fallen and left
+the core's synchronizer before the core reset ends.
 In every case an access is never performed twice, ``reg_ack`` never rises
 for an access that a reset interrupted, and the first request after the
 resets end is served normally.

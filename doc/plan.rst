@@ -35,12 +35,14 @@ block is never processed with a mix of old and new settings.
 A *restart* clears the window fill counter, the phase counters and the
 accumulators at the first sample of a block. It happens
 
-* at the first block of every run (enable, or the end of a core reset with
-  the enable set),
+* at the first block of every run,
 * at the first block that uses a new ``FIRST_BIN`` value.
 
-Blocks are numbered from the restart, ``b = 0, 1, 2, ...``, and sample
-``n = 16 b + j`` is sample ``j`` (0 to 15) of block ``b``. The window of
+Within the bank, blocks are numbered from the restart, ``b = 0, 1, 2, ...``,
+and sample ``n = 16 b + j`` is sample ``j`` (0 to 15) of block ``b``. The
+capture and log rules below count blocks in time instead, from the core
+reset (``t = 0, 1, 2, ...``), because a ``FIRST_BIN`` restart must not
+renumber them. The window of
 block ``b`` is the 64 samples that end with its last sample. It is *full*
 when ``b >= 3``. A block with ``b < 3`` never gives a valid estimate.
 
@@ -226,14 +228,14 @@ zero. The sign of ``fd`` is the direction of travel.
 Dropouts are carried by holding the last measured velocity. The history is
 ``last_v``, a flag ``have_last`` and a gap counter ``gap``:
 
-==================================  ===============  ========  ============
-case                                word velocity    kind      history
-==================================  ===============  ========  ============
-estimate valid                      ``v``            measured  ``last_v = v``, ``have_last = 1``, ``gap = 0``
-invalid, ``have_last`` and
-``gap < GAP_LIMIT``                 ``last_v``       predicted ``gap = gap + 1``
-otherwise                           0                dropout   ``have_last = 0``
-==================================  ===============  ========  ============
+==================================  ===============  =========  ==============================================
+case                                word velocity    kind       history
+==================================  ===============  =========  ==============================================
+estimate valid                      ``v``            measured   ``last_v = v``, ``have_last = 1``, ``gap = 0``
+invalid, ``have_last`` and          ``last_v``       predicted  ``gap = gap + 1``
+``gap < GAP_LIMIT``
+otherwise                           0                dropout    ``have_last = 0``
+==================================  ===============  =========  ==============================================
 
 The history is cleared at a run start and kept across a ``FIRST_BIN``
 restart.
@@ -288,11 +290,13 @@ four consecutive raw samples, the first in bits 7:0.
 
 The raw samples reach the writer through a delay line of 128 samples, so
 each block's fate is decided when it leaves the delay, with the verdicts of
-the five blocks after it already known. Block ``b`` leaves the delay at
-cycle ``16 b + 128`` (counted from its first sample at edge 0). The verdict
-of block ``b + 5`` is known from cycle ``16 b + 121`` and that of ``b + 6``
-only from ``16 b + 137``, so the lookahead is exactly five blocks. Block ``b`` of a burst is *kept* when some
-block ``b'`` of the same burst with ``b' <= b + 5`` has a valid estimate.
+the five blocks after it already known. Block ``t``, whose first sample is
+registered at cycle ``16 t``, leaves the delay at cycle ``16 t + 128``. The
+verdict of block ``t + 5`` is known from cycle ``16 t + 121`` and that of
+``t + 6`` only from ``16 t + 137``, so the lookahead is exactly five blocks.
+Block ``t`` of a burst is *kept* when some block ``t'`` of the same burst
+with ``t' <= t + 5`` has a valid estimate. The delay line keeps running
+until the last enabled sample has left it.
 A kept block is written as four words at the write pointer, which then
 advances by four and wraps. Nothing else is written, so kept data is only
 ever overwritten, oldest first, by later kept blocks.
@@ -310,7 +314,10 @@ each block. For a block taken with the hold set:
 A burst ends at a run boundary, but not at a ``FIRST_BIN`` restart.
 
 Once stopped, nothing is written and ``STATUS.CAPTURE_STOPPED`` is 1, until
-a block is taken with the hold cleared. ``CAPTURE_POINTER`` always gives
+a block taken with the hold cleared leaves the delay. Both edges of
+``CAPTURE_STOPPED`` come when the deciding block leaves the delay, up to 144
+cycles after the write that set or cleared the hold, so the host waits for
+the bit before it reads a stopped ring. ``CAPTURE_POINTER`` always gives
 the next word to be written. ``STATUS.CAPTURE_WRAPPED`` is set when the
 pointer wraps from 1020 to 0 and is cleared only by a core reset.
 
@@ -338,7 +345,7 @@ word       bits    field
 2          29      band edge
 2          30      ``D`` zero
 2          31      fewer than three crossings or ``span = 0``
-3          9:0     capture pointer after the decisions of blocks up to ``b - 6``
+3          9:0     capture pointer after the decisions of blocks up to ``t - 6``
 3          14:10   ``ip``
 3          31:15   ``m0`` bits 21:5
 =========  ======  ============================================

@@ -19,7 +19,7 @@ SRAMs, in um2.
      - DRC
      - cells
      - area
-   * - :doc:`r01_place`
+   * - r01_place
      - e880c83
      - detailed placement, then a trial repair_timing
      - -6.165 (+0.018 after repair)
