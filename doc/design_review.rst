@@ -121,10 +121,67 @@ A second review of the plan worked four more cases through it.
      - disable
 
 The fix of case 1 changes the architecture, since the capture delay grows
-from about 48 cycles to 128 samples, and it went through the same review.
+from about 48 cycles to 128 samples, so the changed plan was reviewed again
+(below).
 The first sample of block ``b`` leaves the delay at cycle ``16 b + 128``.
 The verdict of block ``b + 5``, whose last sample is registered at
 ``16 b + 95``, is ready by edge 26 after it, at ``16 b + 121``, so every
 block's fate is known 7 cycles before it is written. The first window that
 lies wholly inside a burst opening at block ``b0`` ends with block
 ``b0 + 3``, within the five blocks that decide whether ``b0`` is kept.
+
+Review of the changed plan
+--------------------------
+
+The changes above (the capture delay and its lookahead, the never-gated
+control flags, and the register-port reset rules) were reviewed from the
+requirements, ``plan.rst`` and ``interface.rst`` alone. The cases that held
+were the five-block lookahead (block ``t + 5`` known at ``16 t + 121``, block
+``t`` written from ``16 t + 131``), the log's pointer field, gating across a
+single disabled block and a long idle, and each reset alone at its minimum
+length. The faults found are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Both resets at their minimum lengths, the core pin released 57 ns after both fell: the port clears its level at the second or third ``clk_reg`` edge, after the core has left reset with the request still synchronized, so an interrupted write is performed.
+     - high
+     - In a joint reset ``rst_core_n`` stays low until ``rst_reg_n`` has been low for 4 ``clk_reg`` cycles, the same order as at power-up.
+     - reset_both
+   * - C2
+     - The port reset clears the held address and data in the same edge as the level, while the core can still see the level for two edges, so a performed access can take torn words.
+     - medium
+     - The held words are cleared one ``clk_reg`` cycle after the level.
+     - reset_reg
+   * - C3
+     - At power-up with ``clk_core`` stopped, an acknowledge level that powers up high reaches ``reg_ack`` with no request.
+     - medium
+     - Both clocks run during the power-up reset, the core's acknowledge falls whenever its synchronized request is low, and ``reg_ack`` rises only while ``reg_req`` is high.
+     - reset_both
+   * - C4
+     - The capture rules used the bank's block numbers, which restart at a ``FIRST_BIN`` change, so a burst across such a change had a gap or a rule that cannot be built.
+     - medium
+     - The capture and log rules count blocks in time from the core reset.
+     - reconfig, capture
+   * - C5
+     - The edge at which ``STATUS.CAPTURE_STOPPED`` changes was not defined, and up to eight more blocks can be written after the hold is taken.
+     - low
+     - Both edges come when the deciding block leaves the delay, up to 144 cycles after the write.
+     - capture
+   * - C6
+     - If the capture delay stopped with the conditioner's gate, the last eight blocks of a run would never be written.
+     - low
+     - The delay runs until the last enabled sample has left it.
+     - disable
+   * - C7
+     - The outcome table lacked the phase in which ``reg_req`` has fallen and ``reg_ack`` is still high, and its reset timing disagreed with the release rule.
+     - low
+     - The row was added, and both edges of a synchronized reset count from the third edge of its clock.
+     - reset_core, reset_reg
