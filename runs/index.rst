@@ -29,3 +29,13 @@ SRAMs, in um2.
      - not run
      - 58,964
      - 1,284,455
+   * - r02_place
+     - 6f2b6c3
+     - detailed placement, then a trial repair_timing
+     - -3.30 (+0.01 after repair)
+     - -116.4 (0.0 after repair)
+     - -0.67 (not repaired)
+     - 13.8% of tiles (placer's estimate)
+     - not run
+     - 51,977
+     - 1,233,530
