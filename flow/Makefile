@@ -8,7 +8,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
        WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/ldv_top/base
 
-.PHONY: synth floorplan place early clean
+.PHONY: synth floorplan place early check cts lead route finish eco clean
 
 # Yosys's abc hangs with a long TMPDIR.
 synth:
@@ -25,6 +25,43 @@ place: floorplan
 
 early: place
 	cd $(ROOT) && signoff run signoff/ldv_top.toml --early $(PLACED)
+
+# Floorplan, pin, scan, layer and supply targets on the detailed placement,
+# with the settings as the flow sees them
+setting = $(shell $(ORFS) -s print-$(1) | sed -n 's/^$(1): //p')
+
+check: place
+	$(ORFS) place
+	PLACED_ODB=$(RESULTS)/3_place.odb FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb \
+	DIE_AREA="$(call setting,DIE_AREA)" \
+	MIN_ROUTING_LAYER=$(call setting,MIN_ROUTING_LAYER) \
+	MAX_ROUTING_LAYER=$(call setting,MAX_ROUTING_LAYER) \
+	SRAM_PIN_HALO=$(call setting,SRAM_PIN_HALO) SRAM_HALO=$(call setting,SRAM_HALO) \
+	openroad -no_init -threads 4 -exit $(ROOT)/flow/check_floorplan.tcl
+
+# clock tree, with the SRAM branches
+cts: place
+	$(ORFS) cts
+
+# SRAM clock lead at each corner, one corner a session
+lead: cts
+	for corner in slow fast; do \
+	    $(ORFS) CORNERS=$$corner RUN_SCRIPT=$(ROOT)/flow/clock_lead.tcl RUN_LOG_NAME_STEM=4_lead_$$corner run || exit 1; \
+	done
+
+route: cts
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
+
+# Timing ECO on the routed database, as the flow variant eco
+ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/ldv_top/eco
+eco: route
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 clean:
 	rm -rf $(WORK_HOME) $(PLACED)

@@ -51,15 +51,46 @@ export CORE_AREA = $(CORE_MARGIN_UM) $(CORE_MARGIN_UM) \
                    $(shell awk 'BEGIN { print $(DIE_WIDTH) - $(CORE_MARGIN_UM), $(DIE_HEIGHT) - $(CORE_MARGIN_UM) }')
 
 # floorplan, scan, macros and power grid
+# The hook after scan replacement shares the tie cells, eight loads to a tie.
+export SKIP_REPAIR_TIE_FANOUT = 1
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export SRAM_PIN_HALO = 20
+export SRAM_HALO = 2
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Signals stay on Metal2 to Metal5, TopMetal1 carries the supply straps.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
 # Placement is wirelength-driven; the chains are stitched after it by location.
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
+
+# clock tree
+# The kit's fanout limit of 8 binds the tree too, so a leaf buffer takes at
+# most 8 sinks, and the trunk gets a buffer every 100 um.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_sram_detach.tcl
+# The SRAMs read 5.15 to 5.3 ns after their clock at the slow corner, so
+# their clock pins run this far ahead of the register mean.
+export SRAM_CLOCK_LEAD = 0.8
+# Timing is repaired in the hook, against port budgets from the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/connect_supplies.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Decap cells break the kit's rule M1.b, so the rows are filled with filler only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -37,20 +37,23 @@ place_macro -macro_name [lindex $capture 3] -location [list $second_x $south_y] 
 place_macro -macro_name [lindex $log 0] -location [list $log_x $north_y] -orientation R0
 place_macro -macro_name [lindex $log 1] -location [list $log_x $south_y] -orientation MX
 
-# Each SRAM keeps 20 um free on its pin side and 2 um elsewhere. The rows are
-# not cut under a halo, so a placement blockage covers the SRAM and its halo.
+# Each SRAM keeps SRAM_PIN_HALO um free on its pin side and SRAM_HALO um
+# elsewhere. The rows are not cut under a halo, so a placement blockage covers
+# the SRAM and its halo.
+set pin_halo $::env(SRAM_PIN_HALO)
+set halo $::env(SRAM_HALO)
 foreach macro [concat $capture $log] {
     set inst [$block findInst $macro]
     $inst setPlacementStatus FIRM
     set outline [$inst getBBox]
-    set left [expr {[ord::dbu_to_microns [$outline xMin]] - 2.0}]
-    set right [expr {[ord::dbu_to_microns [$outline xMax]] + 2.0}]
+    set left [expr {[ord::dbu_to_microns [$outline xMin]] - $halo}]
+    set right [expr {[ord::dbu_to_microns [$outline xMax]] + $halo}]
     if {[$inst getOrient] eq "R0"} {
-        set bottom [expr {[ord::dbu_to_microns [$outline yMin]] - 20.0}]
-        set top [expr {min([ord::dbu_to_microns [$outline yMax]] + 2.0, $core_top)}]
+        set bottom [expr {[ord::dbu_to_microns [$outline yMin]] - $pin_halo}]
+        set top [expr {min([ord::dbu_to_microns [$outline yMax]] + $halo, $core_top)}]
     } else {
-        set bottom [expr {max([ord::dbu_to_microns [$outline yMin]] - 2.0, $core_bottom)}]
-        set top [expr {[ord::dbu_to_microns [$outline yMax]] + 20.0}]
+        set bottom [expr {max([ord::dbu_to_microns [$outline yMin]] - $halo, $core_bottom)}]
+        set top [expr {[ord::dbu_to_microns [$outline yMax]] + $pin_halo}]
     }
     create_blockage -region [list [expr {max($left, $core_left)}] $bottom [expr {min($right, $core_right)}] $top]
 }
@@ -62,8 +65,8 @@ create_blockage -region [list $channel_left $core_bottom $second_x [expr {$core_
 
 # Pins: samples west, results east, register port north and test south, each
 # in the gap or band that faces the logic it serves.
-set band_bottom [expr {$core_bottom + $sram_height + 20.0}]
-set band_top [expr {$north_y - 20.0}]
+set band_bottom [expr {$core_bottom + $sram_height + $pin_halo}]
+set band_top [expr {$north_y - $pin_halo}]
 set band_middle [expr {($band_bottom + $band_top) / 2}]
 set north_gap_left [expr {$second_x + $capture_width + 10.0}]
 set north_gap_right [expr {$log_x - 10.0}]

@@ -27,3 +27,6 @@ foreach scan_out [get_ports scan_out*] {
     $port connect $drive
     [$gate findITerm B] connect $scan_enable_net
 }
+
+# shared ties, once the flops are final
+source [file join $::env(LDV_FLOW_DIR) tie_share.tcl]

@@ -1,0 +1,3 @@
+# Cells added by repair, the tree and legalization join VDD and VSS here,
+# since the flow connects them only in its final report.
+global_connect
