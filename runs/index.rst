@@ -30,7 +30,7 @@ SRAMs, in um2.
      - 58,964
      - 1,284,455
    * - r02_place
-     - 6f2b6c3
+     - a13d18c
      - detailed placement, then a trial repair_timing
      - -3.30 (+0.01 after repair)
      - -116.4 (0.0 after repair)
