@@ -54,12 +54,21 @@ set reg_chain [lindex $reg_chains 0]
 if {$reg_chain != 7} {
     set in_reg [$block findBTerm "scan_in\[$reg_chain\]"]
     set in_last [$block findBTerm {scan_in[7]}]
+    # The loads change nets, not the ports, so that each port keeps the net
+    # of its own name and a written netlist stays true to the database.
     set net_reg [$in_reg getNet]
     set net_last [$in_last getNet]
-    $in_reg disconnect
-    $in_last disconnect
-    $in_reg connect $net_last
-    $in_last connect $net_reg
+    set loads_reg [$net_reg getITerms]
+    set loads_last [$net_last getITerms]
+    foreach term [concat $loads_reg $loads_last] {
+        $term disconnect
+    }
+    foreach term $loads_reg {
+        $term connect $net_last
+    }
+    foreach term $loads_last {
+        $term connect $net_reg
+    }
     set gate_reg [[$block findInst scan_out_gate_$reg_chain] findITerm A]
     set gate_last [[$block findInst scan_out_gate_7] findITerm A]
     set net_reg [$gate_reg getNet]

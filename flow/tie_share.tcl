@@ -44,12 +44,14 @@ foreach {master_name output_name} [concat $::env(TIEHI_CELL_AND_PORT) $::env(TIE
     # new ties, eight loads each
     set new_ties 0
     for {set first 0} {$first < [llength $loads]} {incr first $tie_fanout} {
+        # Instance and net need names of their own, since Verilog gives
+        # both one name space.
         set name ${prefix}_$new_ties
-        while {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+        while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_out] ne "NULL"} {
             append name _
         }
         set tie [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_out]
         [$tie findITerm $output_name] connect $net
         foreach load [lrange $loads $first [expr {$first + $tie_fanout - 1}]] {
             [lindex $load 1] connect $net
