@@ -38,12 +38,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 7142
 export SYNTH_ARGS = -noabc
 export REMOVE_ABC_BUFFERS = 1
 
-# Outline: 53% utilization with the SRAMs counted, twice as wide as tall.
-# With A = (cell area + 384,315 um2 of SRAM) / 0.53 and width W = 2 H,
-# W = sqrt(2 A). The first synthesis with scan flops and ties gives about
-# 1,030,000 um2 of cells, so A = 2.67 mm2 and the outline is 2,310 x 1,155 um
-# (the plan's 1,900 x 950 um held 572,000 um2). It is set again at RTL freeze.
-export DIE_WIDTH ?= 2310
+# Outline: 53% starting utilization with the SRAMs counted, twice as wide
+# as tall. The core keeps a 10 um margin, so with the floorplan's cell area
+# C and the SRAMs' 384,315 um2, (W - 20)(W/2 - 20) = (C + 384,315) / 0.53.
+# The BIN_COUNT 12 netlist with shared ties has C = 820,328 um2 (run r02),
+# which gives W = 2,160 um and a 2,160 x 1,080 um die at 53.2%.
+export DIE_WIDTH ?= 2160
 DIE_HEIGHT = $(shell awk 'BEGIN { print $(DIE_WIDTH) / 2 }')
 CORE_MARGIN_UM = 10
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
