@@ -2,6 +2,65 @@
 
 set block [ord::get_db_block]
 
+proc late_arrival {pin_name} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [[get_pins $pin_name] vertices] 0]
+    return [sta::time_sta_ui [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival]]
+}
+proc add_stage {master name x y input} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    return $inst
+}
+
+# clock fanout
+# On a small gated tree the builder hangs 16 leaf buffers on the root, twice
+# the kit's fanout limit. Such loads are split west to east among new buffers
+# of the root's size, which keeps the tree balanced.
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set loads {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            set driver [$term getInst]
+        } else {
+            lappend loads [list [lindex [[$term getInst] getLocation] 0] $term]
+        }
+    }
+    if {$driver eq "" || [llength $loads] <= 8 || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set x 0
+        set y 0
+        foreach member $members {
+            lassign [[[lindex $member 1] getInst] getLocation] member_x member_y
+            incr x $member_x
+            incr y $member_y
+        }
+        set split [add_stage [[$driver getMaster] getName] [$driver getName]_split_$group \
+            [expr {$x / [llength $members]}] [expr {$y / [llength $members]}] $net]
+        foreach member $members {
+            [lindex $member 1] disconnect
+            [lindex $member 1] connect [[$split findITerm X] getNet]
+        }
+    }
+    puts "clock fanout: [$net getName] split into $groups groups"
+}
+
 # Port budgets count from the tree's mean arrival, so the constraints are
 # read again now that it exists.
 set ::clock_tree_built 1
@@ -14,23 +73,6 @@ estimate_parasitics -placement
 # ns ahead of the register mean at the slow corner. A chain runs north from
 # the port, then along the SRAM row's pin side outside the halo, with a
 # repeater every 250 um. Delay cells at the SRAM end then make up the rest.
-proc late_arrival {pin_name} {
-    sta::worst_slack_cmd max
-    set vertex [lindex [[get_pins $pin_name] vertices] 0]
-    return [sta::time_sta_ui [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival]]
-}
-proc add_stage {master name x y input} {
-    set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $block $name]
-    $output setSigType CLOCK
-    [$inst findITerm A] connect $input
-    [$inst findITerm X] connect $output
-    return $inst
-}
-
 set port [$block findBTerm clk_core]
 set port_box [$port getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]

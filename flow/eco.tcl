@@ -9,6 +9,11 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_input.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco_input.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # state before the edits
 set placed_before [dict create]
@@ -21,19 +26,14 @@ foreach net [$block getNets] {
 }
 
 # repairs
-# The guides read back from a routed database do not reach every pin, and
-# the repairs stop on them (RSZ-0074), so the global route is made afresh.
-# Its estimates serve only the nets that the repairs touch, and the extracted
-# parasitics stand on every other net.
+# On a routed database the repairs estimate from global routes. The guides
+# read back miss pins (RSZ-0074, or signal 11), so the global route is made
+# afresh first. Inside an incremental global route the repairs overflowed
+# the router (GRT-0228), so the route is simply made again after them.
 remove_fillers
 source [file join $::env(LDV_FLOW_DIR) global_route_layers.tcl]
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
-global_route -start_incremental
 estimate_parasitics -global_routing
-read_spef $::env(RESULTS_DIR)/5_4_eco_input.spef
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
@@ -81,7 +81,7 @@ foreach net [$block getNets] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # detailed route and antenna repair
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]

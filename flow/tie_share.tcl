@@ -4,6 +4,8 @@
 # flop's RESET_B is on the tiehi net. The stock repair gives each load its own
 # tie, about a fifth of all cells. Here the loads are taken in name order and
 # dealt out eight to a tie, so one tie serves neighbouring bits of a register.
+# An SRAM pin keeps a tie of its own, because eight pins along a macro edge
+# gave the weak tie a 0.7 ns slew.
 set block [ord::get_db_block]
 set tie_fanout 8
 
@@ -22,11 +24,12 @@ foreach {master_name output_name} [concat $::env(TIEHI_CELL_AND_PORT) $::env(TIE
         if {$net ne "NULL"} {
             foreach term [$net getITerms] {
                 if {[$term getInst] ne $inst} {
-                    lappend loads [list "[[$term getInst] getName]/[[$term getMTerm] getName]" $term]
+                    lappend loads [list "[[$term getInst] getName]/[[$term getMTerm] getName]" $term \
+                        [[[$term getInst] getMaster] isBlock]]
                 }
             }
             foreach port [$net getBTerms] {
-                lappend loads [list [$port getName] $port]
+                lappend loads [list [$port getName] $port 0]
             }
             foreach {term} [$net getITerms] {
                 $term disconnect
@@ -40,10 +43,26 @@ foreach {master_name output_name} [concat $::env(TIEHI_CELL_AND_PORT) $::env(TIE
         incr old_ties
     }
     set loads [lsort -dictionary -index 0 $loads]
+    set groups {}
+    set group {}
+    foreach load $loads {
+        if {[lindex $load 2]} {
+            lappend groups [list $load]
+            continue
+        }
+        lappend group $load
+        if {[llength $group] == $tie_fanout} {
+            lappend groups $group
+            set group {}
+        }
+    }
+    if {[llength $group] > 0} {
+        lappend groups $group
+    }
 
-    # new ties, eight loads each
+    # new ties
     set new_ties 0
-    for {set first 0} {$first < [llength $loads]} {incr first $tie_fanout} {
+    foreach group $groups {
         # Instance and net need names of their own, since Verilog gives
         # both one name space.
         set name ${prefix}_$new_ties
@@ -53,7 +72,7 @@ foreach {master_name output_name} [concat $::env(TIEHI_CELL_AND_PORT) $::env(TIE
         set tie [odb::dbInst_create $block $master $name]
         set net [odb::dbNet_create $block ${name}_out]
         [$tie findITerm $output_name] connect $net
-        foreach load [lrange $loads $first [expr {$first + $tie_fanout - 1}]] {
+        foreach load $group {
             [lindex $load 1] connect $net
         }
         incr new_ties
