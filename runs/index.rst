@@ -39,3 +39,13 @@ SRAMs, in um2.
      - not run
      - 51,977
      - 1,233,530
+   * - r03_grt
+     - 72aae43 (flow scripts as then in the working tree)
+     - clock tree and global route
+     - +0.001 at global route
+     - 0.0
+     - +0.050
+     - 0 (global route)
+     - not run
+     - 54,588
+     - 1,332,680
