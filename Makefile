@@ -3,7 +3,7 @@ SIGNOFF_CONFIG = signoff/ldv_top.toml
 PLACED = build/ldv_top/placed.odb
 JOBS ?= 8
 
-.PHONY: test function place early check cases signoff clean
+.PHONY: test function place early check cases signoff final own-checks clean
 
 # The test command of CI
 test: function place early check
@@ -24,10 +24,29 @@ check: place
 cases:
 	python3 tests/gen_cases.py
 
-# Every stage to GDS, then the whole sign-off run
-signoff:
-	$(MAKE) -C flow final NUM_CORES=$(JOBS)
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
+# Every stage to GDS, then the whole sign-off run and our own checks
+RESULTS = build/flow/results/ihp-sg13g2/ldv_top/base
+FINAL_NETLIST = build/ldv_top/final.v
+
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff/ldv_top
+	$(MAKE) own-checks
+
+final:
+	$(MAKE) -C flow finish NUM_CORES=$(JOBS)
+
+$(FINAL_NETLIST): $(RESULTS)/6_final.odb
+	mkdir -p $(dir $@)
+	ODB=$< OUT=$@ openroad -no_init -exit scripts/write_netlist.tcl
+
+own-checks: $(FINAL_NETLIST)
+	$(MAKE) -C flow check
+	scripts/scan_shift_check.sh $(FINAL_NETLIST)
+	scripts/reset_x_check.sh $(FINAL_NETLIST)
+	klayout -b -r scripts/tm2_check.py -rd gds_file=$(RESULTS)/6_final.gds
+	ODB=$(RESULTS)/6_final.odb SDC=flow/ldv_top.func.sdc BIN_COUNT=12 \
+	SPEF=build/signoff/ldv_top/parasitics/slow_1p08V_125C.spef \
+	openroad -no_init -threads 4 -exit scripts/acc_paths.tcl
 
 clean:
 	rm -rf build/flow build/ldv_top build/signoff
