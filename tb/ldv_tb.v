@@ -123,6 +123,8 @@ module ldv_tb;
   realtime reg_fall_time;
   realtime reg_release_time;
   event reg_fall_event;
+  reg core_with_port;
+  reg core_after_port;
 
   // host state
   reg ack_before;
@@ -143,6 +145,19 @@ module ldv_tb;
   realtime xfer_raise_edge;
   realtime xfer_ack_edge;
   integer raise_prev_cycle;
+  integer xfer_raise_cycle;
+  integer xfer_ack_cycle;
+
+  // log records for reads during traffic
+  reg traffic_on;
+  integer word_log_address [0:WORD_MAX-1];
+  reg final_known [0:255];
+  reg [31:0] final_sequence [0:255];
+  reg [31:0] final_word2 [0:255];
+  reg [31:0] final_word3 [0:255];
+  integer traffic_reads;
+  integer traffic_records;
+  integer traffic_fresh;
 
   // register shadow for the mid-traffic checks
   reg [31:0] shadow [0:15];
@@ -176,6 +191,16 @@ module ldv_tb;
       $finish;
     end
   endtask
+
+  // power-up port reset, 4 clk_reg cycles from the first clk_reg edge; the
+  // core reset waits for it
+  initial begin
+    rst_reg_n = 1'b0;
+    @(posedge clk_reg);
+    #(REG_RESET_NS + 7.0);
+    rst_reg_n = 1'b1;
+    reg_release_time = $realtime;
+  end
 
   // watchdog
   event watchdog_arm;
@@ -322,6 +347,24 @@ module ldv_tb;
     end
   endtask
 
+  task core_drop;
+    begin
+      rst_core_n = 1'b0;
+      core_low_left = core_reset_length;
+      core_fall_cycle = cycle;
+      core_fall_time = $realtime;
+      if (monitor_mode == MODE_CASE) word_cut = cycle;
+    end
+  endtask
+
+  // the port reset has been low for its minimum length
+  function port_reset_long;
+    input dummy;
+    begin
+      port_reset_long = !reg_fall_armed && reg_fall_countdown == 0 && $realtime >= reg_fall_time + REG_RESET_NS;
+    end
+  endfunction
+
   // core side: monitor, reset pins, samples
   always @(negedge clk_core) if (ready_key == READY) begin
     if (monitor_on) begin
@@ -355,16 +398,14 @@ module ldv_tb;
 
     if (core_fall_countdown > 0) begin
       core_fall_countdown = core_fall_countdown - 1;
-      if (core_fall_countdown == 0) begin
-        rst_core_n = 1'b0;
-        core_low_left = core_reset_length;
-        core_fall_cycle = cycle;
-        core_fall_time = $realtime;
-        if (monitor_mode == MODE_CASE) word_cut = cycle;
-      end
+      if (core_fall_countdown == 0) core_drop;
     end else if (!rst_core_n && core_low_left > 0) begin
       core_low_left = core_low_left - 1;
+
+      // in a joint reset the core waits for the port reset's minimum length
+      if (core_low_left == 0 && core_after_port && !port_reset_long(0)) core_low_left = 1;
       if (core_low_left == 0) begin
+        core_after_port = 1'b0;
         rst_core_n = 1'b1;
         cycle = -3;
         cycle_at_reg_edge = -1000;
@@ -382,16 +423,25 @@ module ldv_tb;
     // a port reset never falls on a clk_reg edge; it waits one clk_core cycle
     if (reg_fall_countdown > 1 || (reg_fall_countdown == 1 && !near_reg_edge($realtime))) reg_fall_countdown = reg_fall_countdown - 1;
     if (reg_fall_countdown == 0 && reg_fall_armed) begin
-      // the host is reset with the port and drops its request
+      // the host is reset with the port, drops its request and drives
+      // anything on the other pins
       reg_fall_armed = 1'b0;
       rst_reg_n = 1'b0;
       reg_req = 1'b0;
+      reg_write = $random(seed);
+      reg_addr = $random(seed);
+      reg_wdata = $random(seed);
       request_live = 1'b0;
       host_abort = 1'b1;
       reg_fall_pending = 1'b1;
       reg_edges_since_fall = 0;
       reg_fall_time = $realtime;
       -> reg_fall_event;
+      if (core_with_port) begin
+        core_with_port = 1'b0;
+        core_reset_length = CORE_RESET_CYCLES;
+        core_drop;
+      end
     end
 
     if (!rst_core_n) adc_data = $random(seed);
@@ -481,6 +531,8 @@ module ldv_tb;
       reg_fall_pending = 1'b0;
       xfer_raise_edge = $realtime - 1.0;
       raise_prev_cycle = cycle_at_prev_reg_edge;
+      xfer_raise_cycle = cycle_at_reg_edge;
+      xfer_ack_cycle = NEVER;
       xfer_ack_edge = 0.0;
       xfer_acked = 1'b0;
       xfer_abandoned = 1'b0;
@@ -504,6 +556,12 @@ module ldv_tb;
         end else if (reg_ack === 1'b1) begin
           xfer_acked = 1'b1;
           xfer_rdata = reg_rdata;
+          xfer_ack_cycle = cycle_at_reg_edge;
+
+          // only reg_req has to stay once reg_ack is high
+          reg_write = $random(seed);
+          reg_addr = $random(seed);
+          reg_wdata = $random(seed);
         end
         waited = waited + 1;
         if (waited > 200) begin
@@ -586,8 +644,118 @@ module ldv_tb;
 
   task host_wait_cycle;
     input integer target;
+    integer left;
     begin
-      while (cycle_at_reg_edge < target || !rst_core_n) host_step;
+      while (cycle_at_reg_edge < target || !rst_core_n) begin
+        left = target - cycle_at_reg_edge;
+        if (traffic_on && rst_core_n && monitor_mode == MODE_CASE && left > 400 && record_written(0)) begin
+          traffic_full = left > 600 && ($random(seed) & 3) == 0;
+          -> traffic_start;
+          @(traffic_done);
+        end else host_step;
+      end
+    end
+  endtask
+
+  // The reads run in their own process, which the host thread waits for,
+  // to keep the host thread's code small.
+  reg traffic_full;
+  event traffic_start;
+  event traffic_done;
+  always @(traffic_start) begin
+    traffic_read(traffic_full);
+    -> traffic_done;
+  end
+
+  function record_written;
+    input dummy;
+    integer t;
+    begin
+      record_written = 1'b0;
+      for (t = 0; t < word_count; t = t + 1)
+        if (word_cycle(t) + 64 < cycle_at_reg_edge && word_log_address[t] >= 0) record_written = 1'b1;
+    end
+  endfunction
+
+  // A log record read while records are written. Word 0 must hold the
+  // sequence number of the newest record written at that address well
+  // before the read, or of one written during it, and the other words must
+  // belong to the same record.
+  task traffic_read;
+    input full;
+    integer newest;
+    integer pick;
+    integer address;
+    integer expected_sequence;
+    integer t;
+    integer first_cycle;
+    integer last_cycle;
+    reg good;
+    reg [31:0] record_sequence;
+    reg [31:0] word1;
+    reg [31:0] word2;
+    reg [31:0] word3;
+    begin
+      newest = -1;
+      pick = -1;
+      for (t = 0; t < word_count; t = t + 1) begin
+        if (word_cycle(t) + 64 < cycle_at_reg_edge && word_log_address[t] >= 0) newest = t;
+        if (pick < 0 && word_cycle(t) >= cycle_at_reg_edge + 10 && word_log_address[t] >= 0) pick = t;
+      end
+
+      // half of the whole-record reads aim at the record about to be
+      // written, where an older record at that address is known
+      good = 1'b0;
+      if (full && pick >= 0 && ($random(seed) & 1))
+        for (t = 0; t <= newest; t = t + 1)
+          if (word_log_address[t] == word_log_address[pick]) good = 1'b1;
+      if (!good) begin
+        pick = newest - (($random(seed) & 32'h7fffffff) % 300);
+        if (pick < 0 || word_log_address[pick] < 0) pick = newest;
+      end
+      address = word_log_address[pick];
+      host_transfer(1'b0, 12'h800 + 4 * address, 32'd0, 0);
+      record_sequence = xfer_rdata;
+      first_cycle = xfer_raise_cycle;
+      last_cycle = xfer_ack_cycle;
+      traffic_reads = traffic_reads + 1;
+
+      expected_sequence = -1;
+      good = 1'b0;
+      for (t = 0; t < word_count; t = t + 1) begin
+        if (word_log_address[t] == address) begin
+          if (word_cycle(t) + 64 < first_cycle) expected_sequence = t;
+          else if (word_cycle(t) - 16 <= last_cycle && record_sequence == t) good = 1'b1;
+        end
+      end
+      if (record_sequence == expected_sequence) good = 1'b1;
+      else if (good) traffic_fresh = traffic_fresh + 1;
+      if (!xfer_acked || !good) begin
+        $display("BENCH FAIL cycle %0d: log record %0d read in cycles %0d to %0d gave sequence %h, expected %h",
+                 cycle, address, first_cycle, last_cycle, record_sequence, expected_sequence);
+        note_error;
+      end else begin
+        if (full) begin
+          for (t = 1; t < 4; t = t + 1) begin
+            host_transfer(1'b0, 12'h800 + 4 * address + t, 32'd0, 0);
+            if (t == 1) word1 = xfer_rdata;
+            if (t == 2) word2 = xfer_rdata;
+            if (t == 3) word3 = xfer_rdata;
+          end
+          if (word1 !== word_data[record_sequence]) begin
+            $display("BENCH FAIL cycle %0d: log record %0d (sequence %h) word 1 read %h, expected %h",
+                     cycle, address, record_sequence, word1, word_data[record_sequence]);
+            note_error;
+          end
+          if (final_known[address] && final_sequence[address] == record_sequence
+              && (word2 !== final_word2[address] || word3 !== final_word3[address])) begin
+            $display("BENCH FAIL cycle %0d: log record %0d (sequence %h) words 2 and 3 read %h %h, expected %h %h",
+                     cycle, address, record_sequence, word2, word3, final_word2[address], final_word3[address]);
+            note_error;
+          end
+          traffic_records = traffic_records + 1;
+        end
+      end
     end
   endtask
 
@@ -698,8 +866,46 @@ module ldv_tb;
       end
       $fclose(fd);
 
+      log_layout;
       $display("case %0s: %0d samples, %0d writes, %0d words, %0d reads",
                source_name, sample_count, write_count, word_count, read_count);
+    end
+  endtask
+
+  // log address of every word from the LOG_HOLD of its block, and the
+  // records that the case reads back at the end
+  task log_layout;
+    integer s;
+    integer w;
+    integer r;
+    integer pointer;
+    reg [2:0] control;
+    begin
+      pointer = 0;
+      control = 3'd0;
+      w = 0;
+      for (s = 0; s < word_count; s = s + 1) begin
+        while (w < write_count && write_block[w] < word_block[s]) begin
+          if (write_addr[w] == 12'h000) control = write_data[w][2:0];
+          w = w + 1;
+        end
+        if (control[2]) word_log_address[s] = -1;
+        else begin
+          word_log_address[s] = pointer;
+          pointer = (pointer + 1) % 256;
+        end
+      end
+
+      for (r = 0; r < 256; r = r + 1) final_known[r] = 1'b0;
+      for (r = 0; r + 3 < read_count; r = r + 1) begin
+        if (read_addr[r][11:10] == 2'b10 && read_addr[r][1:0] == 2'd0 && read_addr[r + 1] == read_addr[r] + 12'd1
+            && read_addr[r + 2] == read_addr[r] + 12'd2 && read_addr[r + 3] == read_addr[r] + 12'd3) begin
+          final_known[read_addr[r][9:2]] = 1'b1;
+          final_sequence[read_addr[r][9:2]] = read_data[r];
+          final_word2[read_addr[r][9:2]] = read_data[r + 2];
+          final_word3[read_addr[r][9:2]] = read_data[r + 3];
+        end
+      end
     end
   endtask
 
@@ -860,7 +1066,25 @@ module ldv_tb;
   endfunction
 
   // random traffic on a running core, words not predicted
+  // run in a process of its own, like the log reads
+  integer traffic_transfers;
+  event random_start;
+  event random_done;
+  always @(random_start) begin
+    random_traffic_body(traffic_transfers);
+    -> random_done;
+  end
+
   task random_traffic;
+    input integer transfers;
+    begin
+      traffic_transfers = transfers;
+      -> random_start;
+      @(random_done);
+    end
+  endtask
+
+  task random_traffic_body;
     input integer transfers;
     integer t;
     reg [11:0] a;
@@ -1212,6 +1436,79 @@ module ldv_tb;
 
   // reset_both
 
+  // Both resets at their minimum lengths in each clk_core cycle of a CTRL
+  // write and of a FRINGE read, from a running core. They fall in one
+  // cycle, and rst_core_n rises in the first cycle after rst_reg_n has been
+  // low for 4 clk_reg cycles. The access is performed before the core reset
+  // or never, so every register reads its reset value afterwards, no run
+  // starts, and reg_ack rises only for an access performed before it.
+  task both_sweep;
+    integer span_cycles;
+    integer outcome;
+    integer n;
+    integer pass;
+    integer tally [0:5];
+    reg write;
+    begin
+      for (n = 0; n < 6; n = n + 1) tally[n] = 0;
+      release_mode = MODE_IDLE;
+      host_transfer(1'b0, 12'h006, 32'd0, 0);
+      span_cycles = $rtoi(($realtime - xfer_raise_edge) / period_ns) + 8;
+
+      for (pass = 0; pass < 2; pass = pass + 1) begin
+        write = (pass == 0);
+        for (n = 1; n <= span_cycles; n = n + 1) begin
+          random_traffic(1);
+          value = (32'h8000 | (n * 32'h0321)) & 32'hffff;
+          if (!write) host_write(12'h006, value);
+          else value = 32'd1 | ($random(seed) & 32'h6);
+
+          release_mode = MODE_IDLE;
+          arm_reg_offset = n;
+          core_with_port = 1'b1;
+          core_after_port = 1'b1;
+          host_transfer(write, write ? 12'h000 : 12'h006, value, 0);
+          wait_resets_done;
+          outcome = core_class(0);
+          tally[3 * pass + outcome] = tally[3 * pass + outcome] + 1;
+          if (verbose) $display("joint reset %s %0d: raised %0t fall %0t ack %0t release %0t/%0t acked %b outcome %0d",
+                                write ? "write" : "read", n, xfer_raise_edge, core_fall_time, xfer_ack_edge,
+                                reg_release_time, core_release_time, xfer_acked, outcome);
+          if (core_release_time < reg_fall_time + REG_RESET_NS || core_fall_time != reg_fall_time) begin
+            $display("BENCH FAIL %0t: joint reset out of order (port %0t to %0t, core %0t to %0t)",
+                     $realtime, reg_fall_time, reg_release_time, core_fall_time, core_release_time);
+            stop_run;
+          end
+          if (xfer_acked && outcome == 1) begin
+            $display("BENCH FAIL %0t: offset %0d, reg_ack for an access that the core reset came before", $realtime, n);
+            note_error;
+          end
+          if (!write && xfer_acked && xfer_rdata !== value) begin
+            $display("BENCH FAIL %0t: offset %0d, FRINGE read before the resets gave %h, expected %h", $realtime, n, xfer_rdata, value);
+            note_error;
+          end
+
+          // the first request after the resets is served
+          host_read_expect(12'h000, 32'd0);
+          if (xfer_raise_edge > core_release_time + 3.0 * REG_PERIOD) begin
+            $display("BENCH FAIL %0t: first request after the resets raised late", $realtime);
+            note_error;
+          end
+          host_read_expect(12'h006, 32'd4096);
+          host_read_expect(12'h002, 32'd2048);
+        end
+      end
+      $display("joint reset sweep over %0d cycles: writes %0d before, %0d not performed, %0d either; reads %0d before, %0d not performed, %0d either",
+               span_cycles, tally[0], tally[1], tally[2], tally[3], tally[4], tally[5]);
+    end
+  endtask
+
+  // Random transfers cut by both resets, with either reset falling first by
+  // up to seven clk_core cycles. rst_core_n still rises only after rst_reg_n
+  // has been low for 4 clk_reg cycles, and after its own 8 cycles. The
+  // access in flight, a CTRL write with ENABLE among them, is never
+  // performed after the core reset, so every register then reads its reset
+  // value and the outputs stay quiet.
   task both_random;
     input integer iteration;
     integer outcome;
@@ -1221,16 +1518,18 @@ module ldv_tb;
     reg write;
     reg [11:0] a;
     reg [31:0] d;
-    reg landed;
     begin
       random_traffic(2 + ($random(seed) & 3));
       host_wait_steps($random(seed) & 15);
 
-      // random transfer in flight; a CTRL write is left out, since it could
-      // start a run after the reset
       write = $random(seed);
-      a = write ? (12'h001 + (($random(seed) & 32'h7fffffff) % 8)) : ($random(seed) & 12'hfff);
+      case ($random(seed) & 3)
+        0: a = 12'h000;
+        1: a = 12'h001 + (($random(seed) & 32'h7fffffff) % 8);
+        default: a = $random(seed);
+      endcase
       d = $random(seed);
+      if (a == 12'h000) d = d | 32'd1;
       reg_offset = 1 + iteration * 4 + (($random(seed) & 32'h7fffffff) % 4);
       skew = (iteration % 3 == 0) ? 0 : ((($random(seed) & 32'h7fffffff) % 15) - 7);
       core_offset = reg_offset + skew;
@@ -1241,17 +1540,23 @@ module ldv_tb;
       release_mode = MODE_IDLE;
       arm_reg_offset = reg_offset;
       arm_core_offset = core_offset;
+      core_after_port = 1'b1;
       host_transfer(write, a, d, 0);
       wait_resets_done;
 
-      // the write landed only if the port took it and the core performed it
-      // after its own reset
       outcome = core_class(0);
-      if (verbose) $display("both resets %0d: %s %h raised %0t, port reset %0t, core reset %0t, acked %b, outcome %0d",
-                            iteration, write ? "write" : "read", a, xfer_raise_edge, reg_fall_time, core_fall_time, xfer_acked, outcome);
-      if (write && reg_fall_time > xfer_raise_edge + REG_PERIOD && outcome != 0) landed = 1'b1;
-      else landed = 1'b0;
-      check_reset_values(landed ? a : 12'hfff, d & field_mask(a), outcome);
+      if (verbose) $display("both resets %0d: %s %h raised %0t, port reset %0t, core reset %0t to %0t, acked %b, outcome %0d",
+                            iteration, write ? "write" : "read", a, xfer_raise_edge, reg_fall_time, core_fall_time,
+                            core_release_time, xfer_acked, outcome);
+      if (core_release_time < reg_fall_time + REG_RESET_NS) begin
+        $display("BENCH FAIL %0t: joint reset out of order", $realtime);
+        stop_run;
+      end
+      if (xfer_acked && outcome == 1) begin
+        $display("BENCH FAIL %0t: reg_ack for an access that the core reset came before", $realtime);
+        note_error;
+      end
+      check_reset_values(12'hfff, 32'd0, 0);
     end
   endtask
 
@@ -1261,17 +1566,35 @@ module ldv_tb;
       random_traffic(6);
       host_wait_steps(30);
 
-      // both at minimum length and overlapping; the port reset leads so that
-      // the core release, which sets cycle 0, comes after the port is back
+      // both at minimum length and in order, then the case from the new cycle 0
       release_mode = MODE_CASE;
-      core_reset_length = CORE_RESET_CYCLES;
+      core_with_port = 1'b1;
+      core_after_port = 1'b1;
       reg_fall_countdown = 1;
       reg_fall_armed = 1'b1;
-      core_fall_countdown = 1 + $rtoi(150.0 / period_ns);
-      while (core_fall_countdown > 0 || !rst_core_n) host_step;
+      while (reg_fall_armed || !rst_core_n) host_step;
       run_case;
     end
   endtask
+
+  // a second case after a core reset
+  task next_case;
+    input [8*32-1:0] name;
+    begin
+      monitor_mode = MODE_FREE;
+      source_name = name;
+      read_case;
+      core_reset_now(MODE_CASE);
+      run_case;
+    end
+  endtask
+
+  function integer case_limit;
+    input dummy;
+    begin
+      case_limit = case_end_cycle(0) + 400 + 120 * read_count;
+    end
+  endfunction
 
   // main
   initial begin
@@ -1290,7 +1613,6 @@ module ldv_tb;
     else release_mode = MODE_CASE;
 
     rst_core_n = 1'b0;
-    rst_reg_n = 1'b0;
     adc_data = 8'h00;
     reg_req = 1'b0;
     reg_write = 1'b0;
@@ -1317,8 +1639,11 @@ module ldv_tb;
     core_release_time = 0.0;
     reg_fall_countdown = 0;
     reg_fall_armed = 1'b0;
-    reg_fall_time = 0.0;
-    reg_release_time = 0.0;
+    core_with_port = 1'b0;
+    traffic_on = 1'b0;
+    traffic_reads = 0;
+    traffic_records = 0;
+    traffic_fresh = 0;
     ack_before = 1'b0;
     ack_low_before = 1'b0;
     ack_low_now = 1'b0;
@@ -1331,20 +1656,28 @@ module ldv_tb;
     arm_reg_offset = 0;
     ident_known = 1'b0;
     for (i = 0; i < 16; i = i + 1) shadow[i] = reset_value(i);
+    // power-up: the port reset counts from the first clk_reg edge, and the
+    // core reset waits for it as in every joint reset
+    reg_fall_time = REG_OFFSET + 7.0;
+    core_after_port = 1'b1;
     core_low_left = 28;
     ready_key = READY;
 
+    // watchdog, over a second case too
+    limit = 0;
+    if (run_name == "capture" || run_name == "host") begin
+      source_name = (run_name == "capture") ? "ring" : "log";
+      read_case;
+      limit = case_limit(0);
+      source_name = run_name;
+    end
     read_case;
-    $display("run %0s, clk_core %0.3f ns, seed %0d", run_name, period_ns, seed);
-
-    // watchdog
-    limit = case_end_cycle(0) + 400 + 120 * read_count;
+    limit = limit + case_limit(0);
     watchdog_ns = 3.0 * limit * period_ns + 1000000.0;
     -> watchdog_arm;
+    $display("run %0s, clk_core %0.3f ns, seed %0d", run_name, period_ns, seed);
 
-    // power-on reset, longer than the minimum
-    #(4.0 * REG_PERIOD + 1.0);
-    rst_reg_n = 1'b1;
+    wait (rst_reg_n === 1'b1);
     host_step;
     host_step;
 
@@ -1356,12 +1689,21 @@ module ldv_tb;
       reg_mid_traffic;
       reg_sweep;
     end else if (run_name == "reset_both") begin
+      both_sweep;
       for (j = 0; j < 16; j = j + 1) both_random(j);
       both_restart;
     end else begin
       record_observed = (run_name == "workload");
+      traffic_on = (run_name == "host");
       run_case;
       if (run_name == "workload") workload_figures;
+
+      // the ring case follows capture, and the log case with its reads
+      // during traffic follows host
+      if (run_name == "capture") next_case("ring");
+      if (run_name == "host") next_case("log");
+      if (traffic_on) $display("log reads during traffic: %0d, %0d of them whole records, %0d of a record being written",
+                               traffic_reads, traffic_records, traffic_fresh);
     end
 
     host_wait_steps(2);

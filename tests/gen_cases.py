@@ -483,6 +483,11 @@ def capture_case(bin_count):
     pointer = model.capture_pointer
     case.read_capture(pointer - 96, 96)
     case.read_capture(pointer, 32)
+
+    # every SRAM of the ring, at both ends of each
+    for quarter in range(4):
+        case.read_capture(256 * quarter, 12)
+        case.read_capture(256 * quarter + 244, 12)
     return case
 
 
@@ -517,7 +522,134 @@ def disable_case(bin_count):
     return case
 
 
-CASES = [workload_case, host_case, reconfig_case, edges_case, capture_case, disable_case]
+def quiet(signal, first, stop, level=3.0):
+    """Constant positive input over samples first..stop-1, which gives no crossings."""
+    for n in range(first, stop):
+        signal.values[n] = level
+
+
+def first_valid(model, first, stop):
+    for block in model.blocks[first:stop]:
+        if block.valid:
+            return block.index
+    return None
+
+
+def trial(bin_count, samples, writes):
+    model = m.LdvModel(bin_count)
+    model.run(samples, writes, writes[-1][0] + 1 + TAIL_BLOCKS)
+    return model
+
+
+def ring_case(bin_count):
+    band = Band(bin_count)
+    case = Case("ring", bin_count,
+                "A burst open from the first enabled block, bursts validated within five blocks "
+                "of an unvalidated one, runs ended just after a burst is validated, and the "
+                "capture ring read back whole.")
+    start = case.configure(band_setup(band), m.CTRL_ENABLE)
+    signal = Signal(start + 200, seed=707)
+    signal.noise(1.0, offset=1.0)
+    rng = random.Random(29)
+
+    # open from the first enabled block
+    signal.tone(m.BLOCK * (start - 3), m.BLOCK * (start + 16), band.inner(0.4), 85.0, "flat")
+    block = start + 22
+
+    # an unvalidated burst, one or two closed blocks, then a validated one
+    pairs = []
+    for gap, edge in ((1, band.first), (1, band.last + 3.0), (2, band.first), (1, band.last)):
+        signal.burst(block, 10, edge, 85.0, "flat")
+        opening = block + 10
+        signal.tone(m.BLOCK * opening, m.BLOCK * (opening + gap + 12),
+                    band.inner(rng.uniform(0.2, 0.8)), 85.0, "flat")
+        for n in range(m.BLOCK * opening, m.BLOCK * (opening + gap)):
+            signal.values[n] *= 0.07
+        pairs.append((block, opening, gap))
+        block = opening + gap + 12 + 8
+
+    # bursts validated just before ENABLE is cleared
+    ended = []
+    writes = list(case.writes)
+    for lag in (0, 1):
+        signal.tone(m.BLOCK * block, m.BLOCK * (block + 14), band.inner(rng.uniform(0.3, 0.7)),
+                    85.0, "flat")
+        model = trial(bin_count, signal.quantize(), writes + [(block + 40, m.CTRL, 0)])
+        valid = first_valid(model, block, block + 14)
+        assert valid is not None and valid + lag >= writes[-1][0] + WRITE_SPACING
+        writes.append((valid + lag, m.CTRL, 0))
+        writes.append((valid + lag + 6, m.CTRL, m.CTRL_ENABLE))
+        ended.append((block, valid + lag))
+        block = valid + lag + 20
+    last = block + 6
+    for when, address, data in writes[len(case.writes):]:
+        case.write_at(when, address, data)
+    case.write_at(last, m.CTRL, 0)
+    model = case.run(signal.quantize(), last)
+
+    opening_block = model.blocks[start]
+    assert opening_block.run_start and opening_block.open and opening_block.written
+    for first, opening, gap in pairs:
+        old = model.blocks[first:opening]
+        assert all(b.open and not b.valid and not b.kept for b in old), first
+        assert not any(b.open for b in model.blocks[opening:opening + gap]), opening
+        valid = first_valid(model, opening + gap, opening + gap + 12)
+        assert valid is not None and valid <= opening - 1 + m.LOOKAHEAD, (opening, valid)
+    for first, final in ended:
+        assert all(b.written for b in model.blocks[first:final + 1]), (first, final)
+        assert not model.blocks[final + 1].enabled
+    assert model.capture_pointer < m.CAPTURE_WORDS - 4 and not model.capture_wrapped
+    case.read_registers()
+    case.read_capture(0, model.capture_pointer)
+    return case
+
+
+def log_case(bin_count):
+    band = Band(bin_count)
+    case = Case("log", bin_count,
+                "Tones starting and ending at random samples, low and out-of-band tones and "
+                "silence over 640 blocks with capture held, and the whole log ring read back.")
+    start = case.configure(band_setup(band), m.CTRL_ENABLE | m.CTRL_CAPTURE_HOLD)
+    last = start + 640
+    signal = Signal(last + 1, seed=808)
+    rng = random.Random(43)
+    quiet(signal, 0, signal.length)
+    n = m.BLOCK * (start + 2)
+    ending = 0
+    while True:
+        # the tone ends on each sample of a block in turn
+        length = rng.randint(24, 140)
+        length += (ending - n - length) % m.BLOCK
+        ending = (ending + 5) % m.BLOCK
+        if n + length > m.BLOCK * (last - 8):
+            break
+        kind = rng.random()
+        if kind < 0.45:
+            frequency = band.inner(rng.random())
+            amplitude = rng.uniform(60.0, 95.0)
+        elif kind < 0.7:
+            frequency = rng.uniform(0.4, 3.0)
+            amplitude = rng.uniform(20.0, 90.0)
+        elif kind < 0.85:
+            frequency = rng.choice((band.first - 1.5, band.last + 2.5, rng.uniform(20.0, 30.0)))
+            amplitude = rng.uniform(30.0, 90.0)
+        else:
+            frequency = band.inner(rng.random())
+            amplitude = rng.uniform(6.0, 14.0)
+        signal.tone(n, n + length, frequency, amplitude, rng.choice(("flat", "plateau")))
+        n += length + rng.choice((rng.randint(0, 40), rng.randint(64, 100)))
+    case.write_at(last, m.CTRL, m.CTRL_CAPTURE_HOLD)
+    model = case.run(signal.quantize(), last)
+    assert model.log_wrapped and not any(b.written for b in model.blocks)
+    case.read_registers()
+    records = case.settled_records(m.LOG_RECORDS)
+    assert len(records) == m.LOG_RECORDS
+    case.read_log(records)
+    return case
+
+
+CASES = [workload_case, host_case, reconfig_case, edges_case, capture_case, disable_case,
+         ring_case, log_case]
 
 
 def main():
