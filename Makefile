@@ -25,15 +25,16 @@ cases:
 	python3 tests/gen_cases.py
 
 # Every stage to GDS, then the whole sign-off run and our own checks
-RESULTS = build/flow/results/ihp-sg13g2/ldv_top/base
+RESULTS = build/flow/results/ihp-sg13g2/ldv_top/eco
 FINAL_NETLIST = build/ldv_top/final.v
 
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff/ldv_top
 	$(MAKE) own-checks
 
+# The routed database and its ECO, which writes the final database and GDS
 final:
-	$(MAKE) -C flow finish NUM_CORES=$(JOBS)
+	$(MAKE) -C flow eco NUM_CORES=$(JOBS)
 
 $(FINAL_NETLIST): $(RESULTS)/6_final.odb
 	mkdir -p $(dir $@)

@@ -41,7 +41,11 @@ that runs north to south would lie parallel to the straps and connect
 nothing.
 
 The block's static drop analysis places its feed points where that grid
-crosses the straps. Its limit is 3% on each rail, measured from the straps,
+crosses the straps, with the grid taken as one strap of each net every
+200 um, VDD at 100, 300, 500, 700 and 900 um above the block's south edge
+and VSS at 200, 400, 600, 800 and 1,000 um (``scripts/power_sources.tcl``
+writes those points for sign-off). A chip grid at least that dense keeps
+the figure in the README. Its limit is 3% on each rail, measured from the straps,
 and it is only the block's share. The chip's own drop from its pads to the
 TopMetal2 crossings adds to it, so the chip budget must leave the block its
 3%.

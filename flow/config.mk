@@ -94,3 +94,15 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Decap cells break the kit's rule M1.b, so the rows are filled with filler only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# ECO on the routed database
+# The ECO repairs against global-route estimates, which in r04 read hold at
+# the SRAM data inputs 0.07 ns better than the extracted layout, and a 733 um
+# wire behind an o21ai_1 at 2.0 ns of slew where extraction gives 2.6 ns. The
+# ECO therefore repairs with margins that cover that gap, since setup has
+# 0.46 ns to spare.
+ifeq ($(FLOW_VARIANT),eco)
+export HOLD_SLACK_MARGIN = 0.15
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
+endif

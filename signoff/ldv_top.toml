@@ -1,11 +1,11 @@
-include = "signoff/ldv_top.limits.toml"
+include = ["signoff/ldv_top.limits.toml", "signoff/ldv_top.sources.toml"]
 design = "design.json"
 patience = 4
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/ldv_top/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/ldv_top/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/ldv_top/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/ldv_top/eco/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/ldv_top/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
