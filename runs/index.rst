@@ -49,3 +49,13 @@ SRAMs, in um2.
      - not run
      - 54,588
      - 1,332,680
+   * - r04_route
+     - 72aae43
+     - GDS and a whole sign-off run
+     - -0.027 (sign-off, extracted)
+     - -0.027
+     - -0.066 (slow corner, 24 endpoints)
+     - 0 (global route)
+     - 0 (router and KLayout deck)
+     - 55,309
+     - 1,336,855
