@@ -429,9 +429,13 @@ interpolation, agreement, velocity and output its east end. Each SRAM keeps
 a halo of about 20 um on its pin side, and the narrow channel between
 side-by-side macros holds no standard cells.
 
-The macros take 4 x 49,489 + 2 x 93,181 = 384,318 um2. With the standard
-cells of the first synthesis (given in the README with the run that counted
-them), the core is sized for 53% utilization with the macros counted.
+The macros take 4 x 49,489 + 2 x 93,181 = 384,318 um2. The RTL is frozen
+at ``BIN_COUNT`` 12, the smallest the architecture allows and the nearest
+to the planned 33,000 cells (47,293 logic cells after synthesis, 55,309
+placed). Its floorplan holds 820,328 um2 of standard cells (run r02), so a
+core with a 10 um margin at 53% utilization, twice as wide as tall, gives
+a die of 2,160 x 1,080 um (2,332,800 um2) and a core of 2,139.84 x
+1,058.4 um at 53.2%.
 
 Power grid
 ----------
