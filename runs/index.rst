@@ -59,3 +59,13 @@ SRAMs, in um2.
      - 0 (router and KLayout deck)
      - 55,309
      - 1,336,855
+   * - r05_eco
+     - 203480b
+     - ECO on r04, GDS and a whole sign-off run
+     - -0.122 (sign-off, 2 endpoints)
+     - -0.211
+     - +0.012
+     - 0 (global route)
+     - 0 (router and KLayout deck)
+     - 55,851
+     - 1,344,935
