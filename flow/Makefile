@@ -55,13 +55,14 @@ route: cts
 finish: route
 	$(ORFS) finish
 
-# Timing ECO on the routed database, as the flow variant eco
-ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/ldv_top/eco
+# Timing ECO on the routed database, as its own flow variant
+ECO_VARIANT ?= eco
+ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/ldv_top/$(ECO_VARIANT)
 eco: route
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_RESULTS)/
-	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 clean:
 	rm -rf $(WORK_HOME) $(PLACED)

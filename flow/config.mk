@@ -96,13 +96,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # ECO on the routed database
-# The ECO repairs against global-route estimates, which in r04 read hold at
-# the SRAM data inputs 0.07 ns better than the extracted layout, and a 733 um
-# wire behind an o21ai_1 at 2.0 ns of slew where extraction gives 2.6 ns. The
-# ECO therefore repairs with margins that cover that gap, since setup has
-# 0.46 ns to spare.
-ifeq ($(FLOW_VARIANT),eco)
+# The ECO repairs on the extracted layout and then routes every signal net
+# again, which moved single paths by up to 0.15 ns in r05, so it keeps that
+# margin on setup and hold. Setup had 0.46 ns to spare in the flow's view.
+ifneq ($(filter eco%,$(FLOW_VARIANT)),)
+export SETUP_SLACK_MARGIN = 0.15
 export HOLD_SLACK_MARGIN = 0.15
-export SLEW_MARGIN = 30
-export CAP_MARGIN = 20
 endif

@@ -15,6 +15,24 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# Only new and resized cells may move, so the rest are locked while the
+# legalizer runs.
+proc legalize_new_cells {block placed_before} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $placed_before $name] && [$inst getPlacementStatus] eq "PLACED"
+                && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # state before the edits
 set placed_before [dict create]
 foreach inst [$block getInsts] {
@@ -26,33 +44,59 @@ foreach net [$block getNets] {
 }
 
 # repairs
-# On a routed database the repairs estimate from global routes. The guides
-# read back miss pins (RSZ-0074, or signal 11), so the global route is made
-# afresh first. Inside an incremental global route the repairs overflowed
-# the router (GRT-0228), so the route is simply made again after them.
-remove_fillers
-source [file join $::env(LDV_FLOW_DIR) global_route_layers.tcl]
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_start.rpt
-estimate_parasitics -global_routing
-repair_design_helper
-repair_timing_helper -setup
-repair_timing_helper -hold
-
-# Only new and resized cells may move, so the rest are locked while the
-# legalizer runs.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed_before $name] && [$inst getPlacementStatus] eq "PLACED"
-            && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# The repairs work on the extracted wires. Repairs on global-route
+# estimates stopped on guides that miss pins (RSZ-0074), and an incremental
+# global route overflowed (GRT-0228), so the route is made again after them.
+# Long wires and hold on the extracted layout
+# The repairs further down work on global-route estimates. In r05 these put
+# a few 730 um single-load nets behind an o21ai_1 at 2.0 ns of slew, where
+# extraction gives 2.6 to 2.9 ns, and SRAM data inputs within hold. Such a
+# net gets a buffer (midway, or at the load when the load pin is the one
+# over its limit), and hold is repaired against the extracted wires first.
+sta::with_output_to_variable slew_report { report_check_types -max_slew -violators }
+set slew_buffers 0
+set slew_nets {}
+foreach line [split $slew_report \n] {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+        continue
     }
+    set pin [get_pins $inst_name/$pin_name]
+    set net_name [get_full_name [get_nets -of $pin]]
+    if {[lsearch -exact $slew_nets $net_name] >= 0} {
+        continue
+    }
+    lappend slew_nets $net_name
+    set xs {}
+    set ys {}
+    foreach term [[sta::sta_to_db_net [get_nets -of $pin]] getITerms] {
+        lassign [$term getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[get_property $pin direction] eq "input"} {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    } else {
+        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    }
+    insert_buffer -net $net_name -buffer_cell sg13g2_buf_4 \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
+    incr slew_buffers
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+puts "ECO: $slew_buffers buffers on long wires"
+
+# Setup and hold against the extracted wires. Every signal net is routed
+# again below, which moved single paths by up to 0.15 ns in r05, so the
+# repairs keep that margin.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+remove_fillers
+legalize_new_cells $block $placed_before
+source [file join $::env(LDV_FLOW_DIR) global_route_layers.tcl]
 
 # changed cells and nets
 set changed_insts 0
