@@ -69,3 +69,13 @@ SRAMs, in um2.
      - 0 (router and KLayout deck)
      - 55,851
      - 1,344,935
+   * - r06_eco
+     - 2337e4e
+     - ECO on r04 from the extracted layout, GDS and a whole sign-off run
+     - -0.103 (sign-off, 2 endpoints)
+     - -0.107
+     - met at every corner
+     - 0 (global route)
+     - 0 (router)
+     - 56,046
+     - see record

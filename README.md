@@ -10,42 +10,54 @@ carries a predicted velocity across dropouts, captures the raw samples of
 validated bursts in four SRAMs and logs every estimate in two more, which a
 host reads through a request/acknowledge port on its own 25 MHz clock.
 
-![placed layout](runs/r01_place.png)
+![routed layout](runs/r06_final.png)
 
-The picture is the placed design of run r01 (registers coloured by unit,
-SRAMs dark). **The design is not signed off.** It has been taken through
-placement; clock tree, routing, GDS and the whole sign-off run are still to
-come (see Status).
+The picture is the routed layout of run r06, 2,160 x 1,080 um, with the
+registers coloured by unit (bank red, capture blue, window green, peak
+orange, interpolation yellow, velocity purple, log cyan, registers pink) and
+the six SRAMs dark.
+
+**The design is not signed off.** The whole sign-off run on the routed
+layout passes every check but two: setup at the slow corner misses by about
+0.1 ns on the register read multiplexer, and a dozen pins of the same
+multiplexer exceed the slew limit (see Status and `signoff/pending`).
 
 ## Targets and results
 
+Figures are from the whole `signoff run` of the named run unless the row
+says otherwise. The SRAM timing rests on the kit's Liberty views, which
+exist for all three corners.
+
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk_core setup, slow corner | 7.142 ns, 0.21 ns uncertainty | WNS +0.018 ns after a trial repair at placement (estimated parasitics, ideal clocks) | r01, e880c83 |
-| clk_core hold, slow and fast corners | 0.05 ns uncertainty | not yet met (clock tree not built) | r01 |
-| clk_reg | 40 ns, asynchronous, 1.2 ns uncertainty | met at placement | r01 |
-| throughput | 1 sample a cycle, a word every 16 cycles | 1.0 and 16 (RTL bench) | bench, 764eeb6 |
-| latency | at most 42 cycles, fixed | 35 for every estimate (RTL bench) | bench, 764eeb6 |
-| latency on the final netlist | equal to the specification | not yet run | |
-| placed cells | about 33,000 | 58,964 at `BIN_COUNT` 12, the smallest allowed | r01 |
-| outline | twice as wide as tall, 53% starting utilization | 2,160 x 1,080 um, 51% | r01 |
-| accumulator loop of every bin | one cycle at the slow corner | met at placement | r01 |
-| static IR drop | 3% per rail | not yet run | |
-| DRC, LVS | clean | not yet run | |
+| clk_core setup, slow corner (1.08 V, 125 C) | 7.142 ns, 0.21 ns uncertainty, 5% OCV | -0.103 ns on 2 of 14,618 endpoints (register read multiplexer) | r06, 2337e4e |
+| clk_core hold, slow and fast corners | 0.05 ns uncertainty | +0.012 ns slow, met at the typical and fast corners | r05, 203480b |
+| clk_reg | 40 ns, asynchronous, 1.2 ns uncertainty | met | r06 |
+| scan shift, both clocks | 40 ns | met in mode `shift` at every corner | r06 |
+| accumulator loop of every bin | one cycle at the slow corner | worst +2.298 ns (bin 10, `acc_re`), all 24 loops met | r05, `scripts/acc_paths.tcl` |
+| throughput | 1 sample a cycle, a word every 16 cycles | 1.0 and 16 on RTL and on the final netlist | r06 |
+| latency | at most 42 cycles, fixed | 35 for every estimate, on RTL and on the final netlist (four starts) | r06 |
+| placed cells | about 33,000 | 55,851 at `BIN_COUNT` 12, the smallest the architecture allows | r05 |
+| outline | twice as wide as tall, 53% starting utilization | 2,160 x 1,080 um, 53.2% | r02, a13d18c |
+| static IR drop | 3% per rail | 0.13% (1.5 mV), fed at the chip's TopMetal2 crossings | r05 |
+| power on the workload | | 60.7 mW at the typical corner | r05 |
+| DRC, LVS | clean | 0 markers, LVS clean | r05 |
+| TopMetal2 | nothing drawn | no shape | r05, `scripts/tm2_check.py` |
+| coverage, mutants | 90% lines and branches | 98.7% and 97.9%; 30 of 30 and 18 of 20 mutants caught | 1231b1f |
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module a file |
-| `tb/` | the self-checking testbench `ldv_tb` |
+| `tb/` | the self-checking testbench `ldv_tb`, the scan shift and four-state reset benches |
 | `model/` | the bit-exact reference model |
 | `tests/` | `gen_cases.py` and the cases it generates in `tests/cases/` |
-| `flow/` | ORFS configuration, constraints by mode, and our own floorplan, scan, power grid and placement stages |
-| `signoff/` | the sign-off configuration, the specification's limits and the open items |
+| `flow/` | ORFS configuration, constraints by mode, and our own floorplan, scan, tie, power grid, clock tree, routing and ECO stages |
+| `signoff/` | the sign-off configuration, the specification's limits, the feed points of the drop, and the open items |
 | `doc/` | the specification (`plan.rst`), interface, integration notes and design review |
-| `runs/` | the table of runs and a record of each run that decided something |
-| `scripts/` | small scripts for the run records |
+| `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
+| `scripts/` | the project's own checks and the run-record pictures |
 
 ## Tools
 
@@ -61,14 +73,32 @@ The CI test command is
     make test
 
 It runs `signoff run signoff/ldv_top.toml --only lock,design,bench,mutants,coverage`,
-the flow through global placement, `signoff run --early` on the placed
+the flow through detailed placement, `signoff run --early` on the placed
 database, and `make -C flow check`, which holds the placed design and the
 flow settings to the floorplan and scan targets.
 
+`make signoff` builds every stage to GDS, the ECO included, runs the whole
+sign-off and then the project's own checks: the floorplan check, the scan
+shift through all eight chains on the final netlist, the four-state reset
+check on the final netlist, the TopMetal2 check on the GDS, and the
+accumulator loop of every bin with the sign-off's slow-corner parasitics.
+The stages were run one by one in this workspace (runs r04 to r06); the
+single `make signoff` command has not yet been run from a clean checkout.
+
 ## Status
 
-Open items stand in `signoff/pending`. Closed so far: the specification,
-model, RTL, testbench (nine runs, passing on RTL), coverage and mutants, and
-placement with timing met after a trial repair. Open: the clock tree,
-routing, GDS, the whole sign-off run, the gate-level latency figure, and the
-RTL freeze with the final outline.
+RTL is frozen at `BIN_COUNT` 12 (commit 58a5449). Closed: specification,
+model, RTL, testbench, coverage and mutants, placement, clock tree with the
+SRAM clock lead, routing, GDS, DRC, LVS, drop, gate-level runs and latency,
+equivalence and crossings. Open, each in `signoff/pending`:
+
+- setup at the slow corner, -0.10 ns on the register read multiplexer
+  (`u_regs.response_data`), which gathers capture and log read data from
+  the west SRAM row into the register block beside the north gap;
+- slew on a dozen pins of that multiplexer's 700 um wires.
+
+The ECO rounds so far (runs r05 and r06) each fixed what they aimed at and
+left these two, because every round routes the signal nets again and the
+multiplexer's wires move. The next fix is at the cause: a register stage on
+the capture and log read data, or a placement region for the register block
+beside the capture rows.
