@@ -44,3 +44,19 @@ Run r07 splits every wire over 500 um as well. The fix at the cause is a
 register stage for the capture and log read data inside ``u_regs``, or a
 placement region that keeps the register block beside the capture row; the
 first is an RTL change after the freeze, with this report as its reason.
+
+SRAM clock lead
+---------------
+
+Measured on the r06 database one corner a session (``flow/clock_lead.tcl``
+with placement estimates of the wires, midway between early and late rise,
+against the register mean)::
+
+    lead slow u_capture.u_capture_sram0.u_macro    0.818 ns (pin 1.607 ns, register mean 2.424 ns)
+    lead slow u_log.u_log_sram1.u_macro            0.938 ns (pin 1.486 ns, register mean 2.424 ns)
+    lead fast u_capture.u_capture_sram0.u_macro    0.488 ns (pin 0.721 ns, register mean 1.209 ns)
+    lead fast u_log.u_log_sram1.u_macro            0.565 ns (pin 0.644 ns, register mean 1.209 ns)
+
+So the lead is 0.80 to 0.94 ns at the slow corner and 0.49 to 0.57 ns at
+the fast one, as the plan expected from buffer delay, and the SRAM address
+and data hold is met at both with the hold buffers of the ECO.
