@@ -60,3 +60,13 @@ against the register mean)::
 So the lead is 0.80 to 0.94 ns at the slow corner and 0.49 to 0.57 ns at
 the fast one, as the plan expected from buffer delay, and the SRAM address
 and data hold is met at both with the hold buffers of the ECO.
+
+Routing density
+---------------
+
+The flow's routing density picture of the final layout (red dense, green
+sparse; the SRAMs show as blocked). The densest spots are in the bank and
+around the register block, and no region overflowed in global routing.
+
+.. image:: r06_congestion.png
+   :width: 600
