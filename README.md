@@ -31,18 +31,20 @@ exist for all three corners.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | clk_core setup, slow corner (1.08 V, 125 C) | 7.142 ns, 0.21 ns uncertainty, 5% OCV | -0.103 ns on 2 of 14,618 endpoints (register read multiplexer) | r06, 2337e4e |
-| clk_core hold, slow and fast corners | 0.05 ns uncertainty | +0.012 ns slow, met at the typical and fast corners | r05, 203480b |
+| clk_core hold, slow, typical and fast corners | 0.05 ns uncertainty | +0.107 ns (fast corner), +0.234 ns slow | r06, 2337e4e |
 | clk_reg | 40 ns, asynchronous, 1.2 ns uncertainty | met | r06 |
+| clock slew at registers, typical corner | at most 150 ps | 135.5 ps | r06 |
+| SRAM clock lead | about 0.8 ns at the slow corner, stated at each corner | 0.80 to 0.94 ns slow, 0.49 to 0.57 ns fast (placement estimates of the wires) | r06 |
 | scan shift, both clocks | 40 ns | met in mode `shift` at every corner | r06 |
-| accumulator loop of every bin | one cycle at the slow corner | worst +2.298 ns (bin 10, `acc_re`), all 24 loops met | r05, `scripts/acc_paths.tcl` |
+| accumulator loop of every bin | one cycle at the slow corner | worst +2.233 ns (bin 10, `acc_re`), all 24 loops met, extracted parasitics | r06, `scripts/acc_paths.tcl` |
 | throughput | 1 sample a cycle, a word every 16 cycles | 1.0 and 16 on RTL and on the final netlist | r06 |
 | latency | at most 42 cycles, fixed | 35 for every estimate, on RTL and on the final netlist (four starts) | r06 |
-| placed cells | about 33,000 | 55,851 at `BIN_COUNT` 12, the smallest the architecture allows | r05 |
+| placed cells | about 33,000 | 56,040 at `BIN_COUNT` 12, the smallest the architecture allows | r06 |
 | outline | twice as wide as tall, 53% starting utilization | 2,160 x 1,080 um, 53.2% | r02, a13d18c |
-| static IR drop | 3% per rail | 0.13% (1.5 mV), fed at the chip's TopMetal2 crossings | r05 |
-| power on the workload | | 60.7 mW at the typical corner | r05 |
-| DRC, LVS | clean | 0 markers, LVS clean | r05 |
-| TopMetal2 | nothing drawn | no shape | r05, `scripts/tm2_check.py` |
+| static IR drop | 3% per rail | 0.13% (1.5 mV), fed at the chip's TopMetal2 crossings | r06 |
+| power on the workload | | 60.8 mW at the typical corner | r06 |
+| DRC, LVS | clean | 0 markers, LVS clean | r06 |
+| TopMetal2 | nothing drawn | no shape | r06, `scripts/tm2_check.py` |
 | coverage, mutants | 90% lines and branches | 98.7% and 97.9%; 30 of 30 and 18 of 20 mutants caught | 1231b1f |
 
 ## Layout of the repository
