@@ -74,8 +74,8 @@ SRAMs, in um2.
      - ECO on r04 from the extracted layout, GDS and a whole sign-off run
      - -0.103 (sign-off, 2 endpoints)
      - -0.107
-     - met at every corner
+     - +0.107 (fast corner)
      - 0 (global route)
-     - 0 (router)
-     - 56,046
-     - see record
+     - 0 (router and KLayout deck)
+     - 56,040
+     - 1,348,048
