@@ -104,3 +104,14 @@ left these two, because every round routes the signal nets again and the
 multiplexer's wires move. The next fix is at the cause: a register stage on
 the capture and log read data, or a placement region for the register block
 beside the capture rows.
+
+Known weaknesses, listed so they are not lost:
+
+- One mutant in control logic survives with no test that catches it and no
+  proof that it is harmless: the reset value of `u_agree.est_run_start`
+  inverted. Another (the host port's address load while the request level
+  is high) changes nothing under legal host behaviour.
+- The ECO's own extraction reads the long multiplexer paths about 0.25 ns
+  faster than the sign-off's slow corner with maximum RC.
+- The SRAM clock lead is measured with placement estimates of the clock
+  wires, not extracted ones.
