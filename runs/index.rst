@@ -79,3 +79,13 @@ SRAMs, in um2.
      - 0 (router and KLayout deck)
      - 56,040
      - 1,348,048
+   * - r07_eco
+     - 2337e4e plus a trial change (not kept)
+     - ECO on r04 with every wire over 500 um split, GDS
+     - -1.954 (flow's own report)
+     - -40.54
+     - +0.037
+     - 0 (global route)
+     - 0 (router)
+     - 56,475
+     - not judged by sign-off
