@@ -101,7 +101,8 @@ equivalence and crossings. Open, each in `signoff/pending`:
 
 The ECO rounds so far (runs r05 and r06) each fixed what they aimed at and
 left these two, because every round routes the signal nets again and the
-multiplexer's wires move. The next fix is at the cause: a register stage on
+multiplexer's wires move. A third round that split every wire over 500 um
+(r07) made setup worse and was dropped. The next fix is at the cause: a register stage on
 the capture and log read data, or a placement region for the register block
 beside the capture rows.
 
