@@ -28,9 +28,13 @@ cases:
 RESULTS = build/flow/results/ihp-sg13g2/ldv_top/eco
 FINAL_NETLIST = build/ldv_top/final.v
 
+# The own checks run whatever the sign-off run gives, and the target fails
+# if either does.
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff/ldv_top
-	$(MAKE) own-checks
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff/ldv_top || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 # The routed database and its ECO, which writes the final database and GDS
 final:

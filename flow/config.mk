@@ -27,6 +27,10 @@ export FAST_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export TYP_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 
+# The flow's wire estimates: the platform's, with the kit's via resistance
+# and the sign-off corners' capacitance scale (layer_rc.tcl).
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # Synthesis maps against the slow corner, where clk_core has to close.
 export LIB_FILES = $(SLOW_LIB_FILES)
 

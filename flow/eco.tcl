@@ -5,15 +5,48 @@ load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-# parasitics from the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_input.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco_input.spef
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+# Parasitics from the routed wires, one set for each corner. The
+# extraction is nominal; the sign-off's slow corner (max RC) carries 1.12
+# times its capacitance and the fast corner (min RC) 0.88 times (C_UNIT of
+# the run r06 sign-off SPEF). In run r06 this script read every corner
+# from the nominal set and saw +0.48 ns of setup where sign-off read -0.10.
+set ::ldv_eco_cap_scale [dict create slow 1.12 fast 0.88 typ 1.0]
+
+proc ldv_extract {stem} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set nominal $::env(RESULTS_DIR)/$stem.spef
+    write_spef $nominal
+    set in [open $nominal]
+    set text [read $in]
+    close $in
+    foreach corner [sta::scenes] {
+        if {![dict exists $::ldv_eco_cap_scale $corner]} {
+            utl::error FLW 934 "eco.tcl: no capacitance scale for corner $corner"
+        }
+        set scale [dict get $::ldv_eco_cap_scale $corner]
+        if {[regsub -all -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled] != 1} {
+            utl::error FLW 935 "eco.tcl: $nominal has no single '*C_UNIT 1 PF' line"
+        }
+        set path $::env(RESULTS_DIR)/${stem}_$corner.spef
+        set out [open $path w]
+        puts -nonewline $out $scaled
+        close $out
+        read_spef -corner $corner $path
+    }
+}
+
+proc ldv_report {what} {
+    puts "ECO: $what"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_checks -path_delay max -group_path_count 5 -format end
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+ldv_extract 5_4_eco_input
+ldv_report "before the repairs, extracted"
 
 # Only new and resized cells may move, so the rest are locked while the
 # legalizer runs.
@@ -88,6 +121,10 @@ foreach line [split $slew_report \n] {
 }
 puts "ECO: $slew_buffers buffers on long wires"
 
+# Nets near their slew and capacitance limits get the flow's margins, so
+# that the new routes below keep them under.
+repair_design -slew_margin 30 -cap_margin 20 -verbose
+
 # Setup and hold against the extracted wires. Every signal net is routed
 # again below, which moved single paths by up to 0.15 ns in r05, so the
 # repairs keep that margin.
@@ -143,5 +180,9 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+
+# the new routes, extracted again
+ldv_extract 5_4_eco_output
+ldv_report "after the repairs and the new routes, extracted"
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -18,7 +18,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Scan shift is off in this mode, which also opens every clock gate's test enable.
+# Scan shift is off in this mode, which also holds every clock gate's test
+# enable low, so the gates pass the clock only on their functional enable.
 set_case_analysis 0 [get_ports scan_en]
 
 # drivers, loads and derates
