@@ -52,6 +52,11 @@ own-checks: $(FINAL_NETLIST)
 	ODB=$(RESULTS)/6_final.odb SDC=flow/ldv_top.func.sdc BIN_COUNT=12 \
 	SPEF=build/signoff/ldv_top/parasitics/slow_1p08V_125C.spef \
 	openroad -no_init -threads 4 -exit scripts/acc_paths.tcl
+	for corner in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+	    ODB=$(RESULTS)/6_final.odb SDC=flow/ldv_top.func.sdc CORNER=$${corner%%:*} \
+	    SPEF=build/signoff/ldv_top/parasitics/$${corner#*:}.spef \
+	    openroad -no_init -threads 4 -exit scripts/sram_lead.tcl || exit 1; \
+	done
 
 clean:
 	rm -rf build/flow build/ldv_top build/signoff
