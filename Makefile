@@ -28,11 +28,12 @@ cases:
 RESULTS = build/flow/results/ihp-sg13g2/ldv_top/eco
 FINAL_NETLIST = build/ldv_top/final.v
 
-# The own checks run whatever the sign-off run gives, and the target fails
+# The sign-off run writes its figures to runs/signoff.csv (--record). The
+# own checks run whatever the sign-off run gives, and the target fails
 # if either does.
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out build/signoff/ldv_top || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --record --out build/signoff/ldv_top || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -86,7 +86,13 @@ foreach net [$block getNets] {
 # extraction gives 2.6 to 2.9 ns, and SRAM data inputs within hold. Such a
 # net gets a buffer (midway, or at the load when the load pin is the one
 # over its limit), and hold is repaired against the extracted wires first.
+# Routing every net again moves slews by a little, so a net counts here
+# from 88% of the kit's 2.507 ns limit: the design limit is lowered to
+# 2.2 ns for this report and raised above the kit's limits after it, where
+# the Liberty pin limits (0.595 ns on the SRAM inputs) bind again.
+set_max_transition 2.2 [current_design]
 sta::with_output_to_variable slew_report { report_check_types -max_slew -violators }
+set_max_transition 100 [current_design]
 set slew_buffers 0
 set slew_nets {}
 foreach line [split $slew_report \n] {
@@ -121,9 +127,10 @@ foreach line [split $slew_report \n] {
 }
 puts "ECO: $slew_buffers buffers on long wires"
 
-# Nets near their slew and capacitance limits get the flow's margins, so
-# that the new routes below keep them under.
-repair_design -slew_margin 30 -cap_margin 20 -verbose
+# No repair_design here: the nets that it creates have no extracted wires,
+# so it sized its new buffers for bare pins. A trial ECO on r04 (eco4) put
+# an sg13g2_buf_1 on 415 fF of the core reset net, where the router's
+# antenna diodes then joined it: -1.56 ns and 2.6 ns of slew.
 
 # Setup and hold against the extracted wires. Every signal net is routed
 # again below, which moved single paths by up to 0.15 ns in r05, so the
