@@ -195,9 +195,10 @@ module ldv_capture (
     reg        read_busy;
     reg  [1:0] read_select;
     reg  [3:0] read_capture;
+    reg        read_selecting;
 
     wire schedule_write = block_write & (sample_index[1:0] == 2'd2) & ~rst;
-    wire issue_read = read_request & ~read_busy & ~read_done & ~schedule_write & ~rst;
+    wire issue_read = read_request & ~read_busy & ~read_selecting & ~read_done & ~schedule_write & ~rst;
     wire write_now = sram_write & (sram_enable != 4'd0);
 
     always @(posedge clk) begin
@@ -258,15 +259,20 @@ module ldv_capture (
     end
 
     // Read sequence
+    // issue: address and enable; then the SRAM reads; read_capture loads
+    // the read flip-flops; read_selecting loads the selected word into
+    // read_data; read_done tells the register block, which takes read_data.
     always @(posedge clk) begin
         if (rst) begin
-            read_busy    <= 1'b0;
-            read_capture <= 4'd0;
-            read_done    <= 1'b0;
+            read_busy      <= 1'b0;
+            read_capture   <= 4'd0;
+            read_selecting <= 1'b0;
+            read_done      <= 1'b0;
         end else begin
-            read_busy    <= issue_read | (read_busy & (read_capture == 4'd0));
-            read_capture <= sram_write ? 4'd0 : sram_enable;
-            read_done    <= (read_capture != 4'd0);
+            read_busy      <= issue_read | (read_busy & (read_capture == 4'd0));
+            read_capture   <= sram_write ? 4'd0 : sram_enable;
+            read_selecting <= (read_capture != 4'd0);
+            read_done      <= read_selecting;
         end
     end
 
@@ -335,8 +341,24 @@ module ldv_capture (
     );
 
     // Host read data
-    always @(*) begin
-        read_data = read_word[read_select];
+    // The selected word is registered here, a cycle before read_done, so
+    // that the wires to the register block, 800 um across the die, start
+    // at a flip-flop and have a cycle of their own. With the selection and
+    // those wires in one cycle, setup missed by 0.10 to 0.64 ns at the slow
+    // corner in runs r06 and r08 (u_capture.read_select to
+    // u_regs.response_data). No reset, like the read flip-flops: the
+    // register block takes the word only with read_done.
+    wire read_data_clk;
+
+    ldv_clock_gate u_read_data_gate (
+        .clk        (clk),
+        .enable     (read_selecting),
+        .test_enable(scan_en),
+        .gated_clk  (read_data_clk)
+    );
+
+    always @(posedge read_data_clk) begin
+        read_data <= read_word[read_select];
     end
 
 endmodule
