@@ -437,6 +437,16 @@ core with a 10 um margin at 53% utilization, twice as wide as tall, gives
 a die of 2,160 x 1,080 um (2,332,800 um2) and a core of 2,139.84 x
 1,058.4 um at 53.2%.
 
+Changes after the freeze, each with its reason:
+
+- cb615fa: the capture unit registers the word that a host read selects
+  from its four read flip-flops, and raises ``read_done`` a cycle later.
+  Reason: runs r06 and r08, where the selection and about 800 um of wire
+  to the register block missed setup at the slow corner by 0.10 and
+  0.64 ns. A capture read now takes one more ``clk_core`` cycle inside the
+  core; the host sees no change beyond 7 ns on a transfer of about nine
+  ``clk_reg`` cycles. The outline stays as sized (33 more flip-flops).
+
 Power grid
 ----------
 
