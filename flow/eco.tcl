@@ -93,13 +93,60 @@ foreach net [$block getNets] {
 set_max_transition 2.2 [current_design]
 sta::with_output_to_variable slew_report { report_check_types -max_slew -violators }
 set_max_transition 100 [current_design]
-set slew_buffers 0
-set slew_nets {}
+set slew_pins {}
 foreach line [split $slew_report \n] {
-    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+    if {[regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+        lappend slew_pins [get_pins $inst_name/$pin_name]
+    }
+}
+# The SRAM inputs' own limit (0.5952 ns) is not lowered by the design
+# limit, so they count from 0.5 ns, 84% of it: in r09, A_DIN[49] of a log
+# SRAM read 0.59 ns before the new routes and 0.60 ns after them.
+set sram_pins 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
         continue
     }
-    set pin [get_pins $inst_name/$pin_name]
+    foreach term [$inst getITerms] {
+        if {![$term isInputSignal] || [$term getNet] eq "NULL"} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/[[$term getMTerm] getName]]
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > 0.5} {
+            lappend slew_pins $pin
+            incr sram_pins
+        }
+    }
+}
+# SRAM outputs over 85% of their capacitance limit (64 fF): the placer
+# left some read flip-flops 300 um from their A_DOUT pin (r09: A_DOUT[26]
+# of a capture SRAM drove 86 fF). Such a net gets a buffer at the pin.
+set_max_capacitance 0.054 [current_design]
+sta::with_output_to_variable cap_report { report_check_types -max_capacitance -violators }
+set_max_capacitance 100 [current_design]
+set sram_outputs {}
+foreach line [split $cap_report \n] {
+    if {[regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+        set inst [$block findInst $inst_name]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+            lappend sram_outputs [get_pins $inst_name/$pin_name]
+        }
+    }
+}
+set cap_buffers 0
+foreach pin $sram_outputs {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -net [get_full_name [get_nets -of $pin]] -buffer_cell sg13g2_buf_4 \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_cap_$cap_buffers -net_name eco_cap_net_$cap_buffers
+    incr cap_buffers
+}
+puts "ECO: $cap_buffers buffers at SRAM outputs over 54 fF"
+puts "ECO: [llength $slew_pins] pins over the slew margins, $sram_pins of them on SRAMs"
+set slew_buffers 0
+set slew_nets {}
+foreach pin $slew_pins {
     set net_name [get_full_name [get_nets -of $pin]]
     if {[lsearch -exact $slew_nets $net_name] >= 0} {
         continue
@@ -188,8 +235,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# the new routes, extracted again
-ldv_extract 5_4_eco_output
-ldv_report "after the repairs and the new routes, extracted"
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# The new routes, extracted again. This comes after the database is
+# written, since extract_parasitics drops the router's patches (r09 wrote
+# its database after it and lost 9,783 of them: Min_Area markers).
+ldv_extract 5_4_eco_output
+ldv_report "after the repairs and the new routes, extracted"

@@ -108,11 +108,19 @@ beside the capture rows.
 
 Known weaknesses, listed so they are not lost:
 
-- One mutant in control logic survives with no test that catches it and no
-  proof that it is harmless: the reset value of `u_agree.est_run_start`
-  inverted. Another (the host port's address load while the request level
-  is high) changes nothing under legal host behaviour.
-- The ECO's own extraction reads the long multiplexer paths about 0.25 ns
-  faster than the sign-off's slow corner with maximum RC.
-- The SRAM clock lead is measured with placement estimates of the clock
-  wires, not extracted ones.
+- Two mutants in control logic survive (30 of 30 and 18 of 20 caught, bars
+  26 and 14). Neither has a test that catches it, and neither has a proof;
+  `signoff`'s own proof did not decide them at this size. Mutant 100
+  inverts the reset value of `u_agree.est_run_start`. By reading the RTL:
+  the register is read only at `est_strobe`, which follows `peak_strobe`
+  by twelve cycles through reset shift registers (`ldv_interp`, then
+  `ldv_agree`), and every `peak_strobe` loads the register first; a reset
+  clears both strobe chains. So no input sequence shows the reset value,
+  and no test can catch the mutant. Mutant 91 (the host port's address
+  load while the request level is high) changes the design only when the
+  host changes `reg_addr` while `reg_req` is high, which the interface
+  forbids, so a test of it would test behaviour that is not specified.
+- The ECO repairs on nets it has just made with no extracted wires (its
+  `insert_buffer` and hold buffers), and routes every signal net again, so
+  its final figures come from a second extraction at its end, not from the
+  repair itself.
