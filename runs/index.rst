@@ -89,3 +89,23 @@ SRAMs, in um2.
      - 0 (router)
      - 56,475
      - not judged by sign-off
+   * - r08_eco
+     - d6c50af, c329c86
+     - flow with the corner-scaled wire estimates, stopped in the ECO
+     - -0.64 (ECO's extraction of the route)
+     - -0.64
+     - -0.11 (ECO's extraction, before repair)
+     - 0 (global route)
+     - not run
+     - not counted
+     - not judged by sign-off
+   * - r09_signoff
+     - cb615fa
+     - ``make signoff`` from a clean checkout: GDS, whole sign-off run, own checks
+     - +0.599 (sign-off, extracted)
+     - 0.0
+     - +0.089 (fast corner)
+     - 0 (global route)
+     - router 0; sign-off 9,789 router markers and 49,802 deck markers from patches lost in the ECO
+     - 56,143
+     - 1,360,410
