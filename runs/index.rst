@@ -109,3 +109,13 @@ SRAMs, in um2.
      - router 0; sign-off 9,789 router markers and 49,802 deck markers from patches lost in the ECO
      - 56,143
      - 1,360,410
+   * - r10_signoff
+     - 3b9eaa5 (ECO script of 54ab915; earlier stages from the r09 build, inputs unchanged)
+     - ECO, GDS, whole sign-off run: SIGNOFF PASS; own checks passed
+     - +0.598 (sign-off, extracted)
+     - 0.0
+     - +0.083 (fast corner)
+     - 0 (global route)
+     - 0 (router and KLayout deck)
+     - 56,165
+     - 1,360,702

@@ -10,42 +10,46 @@ carries a predicted velocity across dropouts, captures the raw samples of
 validated bursts in four SRAMs and logs every estimate in two more, which a
 host reads through a request/acknowledge port on its own 25 MHz clock.
 
-![routed layout](runs/r06_final.png)
+![routed layout](runs/r10_final.png)
 
-The picture is the routed layout of run r06, 2,160 x 1,080 um, with the
+The picture is the routed layout of run r10, 2,160 x 1,080 um, with the
 registers coloured by unit (bank red, capture blue, window green, peak
 orange, interpolation yellow, velocity purple, log cyan, registers pink) and
 the six SRAMs dark.
 
-**The design is not signed off.** The whole sign-off run on the routed
-layout passes every check but two: setup at the slow corner misses by about
-0.1 ns on the register read multiplexer, and a dozen pins of the same
-multiplexer exceed the slew limit (see Status and `signoff/pending`).
+**Signed off: run r10 ends in `SIGNOFF PASS ldv_top: 28 passed`** (the
+whole `signoff run signoff/ldv_top.toml`, both modes, slow, typical and
+fast corners), and every own check of `make signoff` passed on the same
+layout. `signoff/pending` is empty. What the checks left out, and the
+known weaknesses, are listed under Status.
 
 ## Targets and results
 
-Figures are from the whole `signoff run` of the named run unless the row
-says otherwise. The SRAM timing rests on the kit's Liberty views, which
-exist for all three corners.
+Figures are from the whole `signoff run` of run r10 (`runs/signoff.csv`,
+`runs/r10_signoff.rst`) unless the row says otherwise. The flow stages of
+r10 are those of commit cb615fa, its ECO script that of 54ab915, and its
+sign-off configuration that of 3b9eaa5; later commits change documents
+only. The SRAM timing rests on the kit's Liberty views, which exist for all
+three corners.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk_core setup, slow corner (1.08 V, 125 C) | 7.142 ns, 0.21 ns uncertainty, 5% OCV | -0.103 ns on 2 of 14,618 endpoints (register read multiplexer) | r06, 2337e4e |
-| clk_core hold, slow, typical and fast corners | 0.05 ns uncertainty | +0.107 ns (fast corner), +0.234 ns slow | r06, 2337e4e |
-| clk_reg | 40 ns, asynchronous, 1.2 ns uncertainty | met | r06 |
-| clock slew at registers, typical corner | at most 150 ps | 135.5 ps | r06 |
-| SRAM clock lead | about 0.8 ns at the slow corner, stated at each corner | 0.80 to 0.94 ns slow, 0.49 to 0.57 ns fast (placement estimates of the wires) | r06 |
-| scan shift, both clocks | 40 ns | met in mode `shift` at every corner | r06 |
-| accumulator loop of every bin | one cycle at the slow corner | worst +2.233 ns (bin 10, `acc_re`), all 24 loops met, extracted parasitics | r06, `scripts/acc_paths.tcl` |
-| throughput | 1 sample a cycle, a word every 16 cycles | 1.0 and 16 on RTL and on the final netlist | r06 |
-| latency | at most 42 cycles, fixed | 35 for every estimate, on RTL and on the final netlist (four starts) | r06 |
-| placed cells | about 33,000 | 56,040 at `BIN_COUNT` 12, the smallest the architecture allows | r06 |
-| outline | twice as wide as tall, 53% starting utilization | 2,160 x 1,080 um, 53.2% | r02, a13d18c |
-| static IR drop | 3% per rail | 0.13% (1.5 mV), fed at the chip's TopMetal2 crossings | r06 |
-| power on the workload | | 60.8 mW at the typical corner | r06 |
-| DRC, LVS | clean | 0 markers, LVS clean | r06 |
-| TopMetal2 | nothing drawn | no shape | r06, `scripts/tm2_check.py` |
-| coverage, mutants | 90% lines and branches | 98.7% and 97.9%; 30 of 30 and 18 of 20 mutants caught | 1231b1f |
+| clk_core setup, slow corner (1.08 V, 125 C) | 7.142 ns, 0.21 ns uncertainty, 5% derate | +0.598 ns (`u_input.smp_first` to `u_conditioner.dc[18]`) | r10, 3b9eaa5 |
+| clk_core hold, slow, typical and fast corners | 0.05 ns uncertainty | +0.083 ns fast, +0.174 ns typical, +0.212 ns slow | r10, 3b9eaa5 |
+| clk_reg and the register port crossing | 40 ns, 1.2 ns uncertainty; crossing bounded at 7.142 ns | met; crossing paths over +1.9 ns | r10, 3b9eaa5 |
+| clock slew at registers, typical corner | at most 150 ps | 114.1 ps | r10, 3b9eaa5 |
+| SRAM clock lead | about 0.8 ns at the slow corner, stated at each corner | 0.63 to 0.77 ns slow, 0.44 to 0.53 typical, 0.34 to 0.39 fast (extracted, `scripts/sram_lead.tcl`) | r10, 3b9eaa5 |
+| scan shift, both clocks | 40 ns | met in mode `shift` at every corner (+8.525 ns); shift through all 8 chains on the final netlist | r10, 3b9eaa5 |
+| accumulator loop of every bin | one cycle at the slow corner | all 24 met, worst +2.388 ns (bin 0, `acc_re`), extracted | r10, `scripts/acc_paths.tcl` |
+| throughput | 1 sample a cycle, a word every 16 cycles | 1.0 and 16 on RTL and on the final netlist | r10, 3b9eaa5 |
+| latency | at most 42 cycles, fixed | 35 for every estimate, on RTL and on the final netlist | r10, 3b9eaa5 |
+| placed cells | about 33,000 | 56,165 at `BIN_COUNT` 12, the smallest the architecture allows | r10, 3b9eaa5 |
+| outline | twice as wide as tall, 53% starting utilization | 2,160 x 1,080 um (die_area_um2 2,332,800); 53.2% at sizing (r02), 53.9% with the r10 floorplan | r02, a13d18c; r10 |
+| static IR drop | 3% per rail | 0.124% (1.49 mV), fed at the chip's TopMetal2 crossings | r10, 3b9eaa5 |
+| power on the workload | | 60.69 mW at the typical corner | r10, 3b9eaa5 |
+| DRC, LVS | clean | 0 markers (router and KLayout deck), LVS clean | r10, 3b9eaa5 |
+| TopMetal2 | nothing drawn | no shape | r10, `scripts/tm2_check.py` |
+| coverage, mutants | 90% lines and branches | 98.7% and 97.9%; 30 of 30 and 18 of 20 mutants caught | r10, 3b9eaa5 |
 
 ## Layout of the repository
 
@@ -80,31 +84,38 @@ database, and `make -C flow check`, which holds the placed design and the
 flow settings to the floorplan and scan targets.
 
 `make signoff` builds every stage to GDS, the ECO included, runs the whole
-sign-off and then the project's own checks: the floorplan check, the scan
-shift through all eight chains on the final netlist, the four-state reset
-check on the final netlist, the TopMetal2 check on the GDS, and the
-accumulator loop of every bin with the sign-off's slow-corner parasitics.
-The stages were run one by one in this workspace (runs r04 to r06); the
-single `make signoff` command has not yet been run from a clean checkout.
+sign-off (`--record`, which writes `runs/signoff.csv`) and then the
+project's own checks, whatever the sign-off gives: the floorplan check, the
+scan shift through all eight chains on the final netlist, the four-state
+reset check on the final netlist, the TopMetal2 check on the GDS, the
+accumulator loop of every bin and the SRAM clock lead at each corner with
+the sign-off's parasitics. It fails if the sign-off or an own check fails.
+Run r09 ran it from a clean checkout through every stage (about 100
+minutes on 8 threads); run r10 ran it again in that checkout after the ECO
+script changed, and make redid the ECO and everything after it.
 
 ## Status
 
-RTL is frozen at `BIN_COUNT` 12 (commit 58a5449). Closed: specification,
-model, RTL, testbench, coverage and mutants, placement, clock tree with the
-SRAM clock lead, routing, GDS, DRC, LVS, drop, gate-level runs and latency,
-equivalence and crossings. Open, each in `signoff/pending`:
+RTL was frozen at `BIN_COUNT` 12 (commit 58a5449) and changed once after,
+with a run report as the reason (cb615fa, runs r06 and r08: the capture
+unit registers the host's read word before it crosses to the register
+block; see `doc/plan.rst`). Closed: specification, model, RTL, testbench,
+coverage and mutants, placement, clock tree with the SRAM clock lead,
+routing, ECO, GDS, DRC, LVS, drop, gate-level runs and latency,
+equivalence, crossings, timing and electrical rules in both modes at every
+corner.
 
-- setup at the slow corner, -0.10 ns on the register read multiplexer
-  (`u_regs.response_data`), which gathers capture and log read data from
-  the west SRAM row into the register block beside the north gap;
-- slew on a dozen pins of that multiplexer's 700 um wires.
+What the sign-off left out, from its own notes (r10): LVS and DRC take the
+SRAMs as black boxes; metal density was not checked; the equivalence check
+compares with `scan_en` at 0, and 3 of 22,789 compare points
+(`u_zero_cross.crossing_count[5:3]`) rest on 20,000 random cycles, not a
+proof; power leaves glitches out.
 
-The ECO rounds so far (runs r05 and r06) each fixed what they aimed at and
-left these two, because every round routes the signal nets again and the
-multiplexer's wires move. A third round that split every wire over 500 um
-(r07) made setup worse and was dropped. The next fix is at the cause: a register stage on
-the capture and log read data, or a placement region for the register block
-beside the capture rows.
+The flow's wire estimates (`flow/layer_rc.tcl`) take the kit's via
+resistance and the sign-off corners' capacitance scale, and the ECO
+(`flow/eco.tcl`) extracts the routed layout and reads it at those scales;
+with that, the ECO's own last extraction read +0.60 ns setup and +0.08 ns
+hold on the r10 layout, and the sign-off +0.598 and +0.083 ns.
 
 Known weaknesses, listed so they are not lost:
 
@@ -124,3 +135,19 @@ Known weaknesses, listed so they are not lost:
   `insert_buffer` and hold buffers), and routes every signal net again, so
   its final figures come from a second extraction at its end, not from the
   repair itself.
+- The placer does not keep the SRAM read flip-flops beside the `A_DOUT`
+  pins, as the plan places them: in r09 one stood 280 um away and its SRAM
+  output drove 86 fF against 64. The ECO now puts a buffer at each SRAM
+  output over 54 fF (8 in r10), so those reads pass a gate before their
+  flip-flop, which the plan meant to avoid. Timing is met with it; a
+  placement region for the read flip-flops would fix it at the cause.
+- The SRAM clock lead built from buffer delay measures 0.63 to 0.77 ns at
+  the slow corner on the extracted layout, short of the plan's 0.8 ns
+  (the placement estimates had read 0.80 to 0.94 ns in r06). Every SRAM
+  path meets setup and hold with it.
+- A stricter copy of the kit's antenna deck, which gives no diode credit
+  to a driver that only a higher metal joins, was run by hand on the r10
+  GDS (not part of `make signoff`): one net, with gates near
+  (549, 428) um, reaches a cumulative ratio of 200.07 against 200; no other
+  net is over. The kit's own deck, run by `signoff`, passes it.
+
