@@ -36,7 +36,7 @@ three corners.
 |---|---|---|---|
 | clk_core setup, slow corner (1.08 V, 125 C) | 7.142 ns, 0.21 ns uncertainty, 5% derate | +0.598 ns (`u_input.smp_first` to `u_conditioner.dc[18]`) | r10, 3b9eaa5 |
 | clk_core hold, slow, typical and fast corners | 0.05 ns uncertainty | +0.083 ns fast, +0.174 ns typical, +0.212 ns slow | r10, 3b9eaa5 |
-| clk_reg and the register port crossing | 40 ns, 1.2 ns uncertainty; crossing bounded at 7.142 ns | met; crossing paths over +1.9 ns | r10, 3b9eaa5 |
+| clk_reg and the register port crossings | 40 ns, 1.2 ns uncertainty; crossings bounded at 7.142 ns into clk_core and 40 ns into clk_reg | met; clk_reg to clk_core paths over +1.9 ns | r10, 3b9eaa5 |
 | clock slew at registers, typical corner | at most 150 ps | 114.1 ps | r10, 3b9eaa5 |
 | SRAM clock lead | about 0.8 ns at the slow corner, stated at each corner | 0.63 to 0.77 ns slow, 0.44 to 0.53 typical, 0.34 to 0.39 fast (extracted, `scripts/sram_lead.tcl`) | r10, 3b9eaa5 |
 | scan shift, both clocks | 40 ns | met in mode `shift` at every corner (+8.525 ns); shift through all 8 chains on the final netlist | r10, 3b9eaa5 |
