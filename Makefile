@@ -65,6 +65,19 @@ own-checks: $(FINAL_NETLIST)
 	    SPEF=build/signoff/ldv_top/parasitics/$${corner#*:}.spef \
 	    openroad -no_init -threads 4 -exit scripts/sram_lead.tcl || exit 1; \
 	done
+	ODB=$(RESULTS)/6_final.odb SPEF=build/signoff/ldv_top/parasitics/slow_1p08V_125C.spef \
+	openroad -no_init -threads 2 -exit scripts/sram_inputs.tcl
+	rm -f build/ldv_top/port_slacks.txt
+	for mode in func shift; do \
+	    for corner in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+	        ODB=$(RESULTS)/6_final.odb CORNER=$${corner%%:*} MODE=$$mode \
+	        SPEF=build/signoff/ldv_top/parasitics/$${corner#*:}.spef \
+	        SDCS="view=build/views/ldv_top.$$mode.sdc flow=flow/ldv_top.$$mode.sdc" \
+	        openroad -no_init -threads 2 -exit scripts/views/port_slacks.tcl >> build/ldv_top/port_slacks.txt \
+	            || { cat build/ldv_top/port_slacks.txt; exit 1; }; \
+	    done; \
+	done
+	cat build/ldv_top/port_slacks.txt
 
 # Equivalence proofs for the surviving mutants (smtbmc with z3), outside CI
 proofs:

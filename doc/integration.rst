@@ -312,9 +312,11 @@ file                                   contents
                                        left out
 ``ldv_top_{slow,typ,fast}.spef``       parasitics of one extraction, with the capacitance
                                        scaled by 1.12 (slow) and 0.88 (fast)
-``ldv_top.func.sdc``,                  the sign-off constraints of each mode. They source
-``ldv_top.shift.sdc``                  the sign-off command's ``sdc.tcl`` for the
-                                       register mean
+``ldv_top.func.sdc``,                  constraints of each mode as plain SDC with numbers
+``ldv_top.shift.sdc``                  (committed in ``views/``): clocks, port delays
+                                       against the named register clock pin nearest the
+                                       mean clock arrival, exceptions, case analysis,
+                                       drivers, loads and the transition limit
 =====================================  ====================================================
 
 Estimates and limits

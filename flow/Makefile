@@ -58,15 +58,24 @@ finish: route
 # Timing ECO on the routed database, as its own flow variant
 ECO_VARIANT ?= eco
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/ldv_top/$(ECO_VARIANT)
-ECO_INPUTS = $(RESULTS)/5_route.odb $(addprefix $(ROOT)/flow/,eco.tcl eco_fanout.tcl decap.tcl layer_rc.tcl global_route_layers.tcl config.mk)
+ECO_INPUTS = $(RESULTS)/5_route.odb $(addprefix $(ROOT)/flow/,eco.tcl eco_extract.tcl eco_report.tcl eco_fanout.tcl layer_rc.tcl global_route_layers.tcl config.mk)
 eco: route
 	$(MAKE) $(ECO_RESULTS)/6_final.odb
 
+# The parasitics come from sessions of their own (eco_extract.tcl), before
+# the ECO and after it, so that the routed wires are never rewritten.
 $(ECO_RESULTS)/6_final.odb: $(ECO_INPUTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	    ECO_EXTRACT_DB=5_route.odb ECO_EXTRACT_STEM=5_4_eco_input run
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_report \
+	    ECO_EXTRACT_DB=6_1_fill.odb ECO_EXTRACT_STEM=5_5_eco_output ECO_EXTRACT_REPORT=1 run
+	BEFORE=$(ECO_RESULTS)/5_route.odb AFTER=$(ECO_RESULTS)/6_final.odb \
+	    openroad -python -exit $(ROOT)/scripts/wire_diff.py | tee $(WORK_HOME)/logs/ihp-sg13g2/ldv_top/$(ECO_VARIANT)/5_6_eco_wires.log
+	grep -q "^WIRES: nets routed again" $(WORK_HOME)/logs/ihp-sg13g2/ldv_top/$(ECO_VARIANT)/5_6_eco_wires.log
 
 clean:
 	rm -rf $(WORK_HOME) $(PLACED)

@@ -108,8 +108,10 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export ANTENNA_RATIO_MARGIN = 10
 
-# Plain filler after routing. Decap cells go in before the ECO's routing
-# (decap.tcl), since filled in after it they can break the kit's rule M1.b.
+# Decap cells go in on the global routes, before detailed routing
+# (decap.tcl): filled in after it they can break the kit's rule M1.b.
+# Plain filler after routing.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # ECO on the routed database

@@ -1,100 +1,65 @@
-# Timing ECO on the routed database
+# Timing ECO on the routed database, routed again only where it changed
+#
+# The routed database keeps its wires, decap cells and antenna diodes. The
+# parasitics come from a session of its own (eco_extract.tcl, SPEF at each
+# corner), so the wires here are never rewritten by extract_parasitics. The
+# ECO repairs, opens an incremental global route, destroys the wires of the
+# nets that its repairs touched, and the detailed router routes those and
+# moves only what it has to around them.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+source [file join $::env(LDV_FLOW_DIR) eco_report.tcl]
 
-# Parasitics from the routed wires, one set for each corner. The
-# extraction is nominal; the sign-off's slow corner (max RC) carries 1.12
-# times its capacitance and the fast corner (min RC) 0.88 times (C_UNIT of
-# the run r06 sign-off SPEF). In run r06 this script read every corner
-# from the nominal set and saw +0.48 ns of setup where sign-off read -0.10.
-set ::ldv_eco_cap_scale [dict create slow 1.12 fast 0.88 typ 1.0]
-
-proc ldv_extract {stem} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set nominal $::env(RESULTS_DIR)/$stem.spef
-    write_spef $nominal
-    set in [open $nominal]
-    set text [read $in]
-    close $in
-    foreach corner [sta::scenes] {
-        if {![dict exists $::ldv_eco_cap_scale $corner]} {
-            utl::error FLW 934 "eco.tcl: no capacitance scale for corner $corner"
-        }
-        set scale [dict get $::ldv_eco_cap_scale $corner]
-        if {[regsub -all -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled] != 1} {
-            utl::error FLW 935 "eco.tcl: $nominal has no single '*C_UNIT 1 PF' line"
-        }
-        set path $::env(RESULTS_DIR)/${stem}_$corner.spef
-        set out [open $path w]
-        puts -nonewline $out $scaled
-        close $out
-        read_spef -corner $corner $path
+foreach corner [sta::scenes] {
+    set spef $::env(RESULTS_DIR)/5_4_eco_input_$corner.spef
+    if {![file readable $spef]} {
+        utl::error FLW 931 "eco.tcl: no parasitics $spef (eco_extract.tcl)"
     }
+    read_spef -corner $corner $spef
 }
-
-proc ldv_report {what} {
-    puts "ECO: $what"
-    report_worst_slack -max
-    report_worst_slack -min
-    report_tns
-    report_checks -path_delay max -group_path_count 5 -format end
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
-
-# Every signal wire is routed again below, so the antenna diodes placed for
-# the old routes go, and the repair after the new routes places its own.
-# Left in, they piled up with each round (run r11: six diodes beside six
-# loads on one net, over the kit's fanout limit of 8).
-set old_diodes 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
-        odb::dbInst_destroy $inst
-        incr old_diodes
-    }
-}
-puts "ECO: $old_diodes antenna diodes of the old routes removed"
-
-ldv_extract 5_4_eco_input
 ldv_report "before the repairs, extracted"
 
-# Only new and resized cells may move, so the rest are locked while the
-# legalizer runs.
-proc legalize_new_cells {block placed_before} {
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $placed_before $name] && [$inst getPlacementStatus] eq "PLACED"
-                && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
+# The plain filler of the route stage goes; the decap cells stay, except
+# where a new cell needs their room (below).
+set fillers 0
+foreach inst [$block getInsts] {
+    if {[string match FILLER_* [$inst getName]]} {
+        odb::dbInst_destroy $inst
+        incr fillers
     }
 }
+puts "ECO: $fillers filler cells removed"
+
+source [file join $::env(LDV_FLOW_DIR) global_route_layers.tcl]
+global_route -start_incremental
 
 # state before the edits
 set placed_before [dict create]
 foreach inst [$block getInsts] {
     dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+proc net_pins {net} {
+    set pins {}
+    foreach term [$net getITerms] {
+        lappend pins [[$term getInst] getName]/[[$term getMTerm] getName]
+    }
+    foreach term [$net getBTerms] {
+        lappend pins [$term getName]
+    }
+    return [lsort $pins]
+}
 set pins_before [dict create]
 foreach net [$block getNets] {
-    dict set pins_before [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    dict set pins_before [$net getName] [net_pins $net]
 }
 
 # Residual slew on the extracted layout
-# The flow meets the SDC's 1.1 ns data transition limit on estimated wires.
-# Routing every net again moves slews by a little, so a net counts here
-# from 0.95 ns. The SRAM inputs keep their own 0.595 ns Liberty limit and
-# count from 0.5 ns (in r09, A_DIN[49] of a log SRAM read 0.59 ns before the
-# new routes and 0.60 ns after them).
+# The flow meets the SDC's 1.1 ns data transition limit on estimated wires,
+# so a net counts here from 0.95 ns. The SRAM inputs keep their own 0.595 ns
+# Liberty limit and count from 0.5 ns.
 set_max_transition 0.95 [current_design]
 sta::with_output_to_variable slew_report { report_check_types -max_slew -violators }
 set_max_transition 1.1 [current_design]
@@ -122,8 +87,7 @@ foreach inst [$block getInsts] {
     }
 }
 # SRAM outputs over 85% of their capacitance limit (64 fF) get a buffer at
-# the pin. In r09 a read flip-flop stood 280 um from its A_DOUT pin; since
-# r11 the read flip-flops are placed in front of their pins.
+# the pin. Since r11 the read flip-flops are placed in front of their pins.
 set_max_capacitance 0.054 [current_design]
 sta::with_output_to_variable cap_report { report_check_types -max_capacitance -violators }
 set_max_capacitance 100 [current_design]
@@ -181,26 +145,164 @@ puts "ECO: $slew_buffers buffers on long wires"
 # an sg13g2_buf_1 on 415 fF of the core reset net, where the router's
 # antenna diodes then joined it: -1.56 ns and 2.6 ns of slew.
 
-# Setup and hold against the extracted wires. Every signal net is routed
+# Setup and hold against the extracted wires. The touched nets are routed
 # again below, which moved single paths by up to 0.15 ns in r05, so the
 # repairs keep that margin.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
-remove_fillers
-legalize_new_cells $block $placed_before
-source [file join $::env(LDV_FLOW_DIR) global_route_layers.tcl]
+# SRAM inputs behind the ECO's own cells
+# A net that the repairs made has no extracted wire, so its slew reads as
+# a bare pin's. In r12 a hold cell (sg13g2_dlygate4sd3_1) put in here drove
+# u_log.u_log_sram0.u_macro/A_DIN[5] over its wire, and the sign-off read
+# 0.568 ns against the SRAM's 0.595 ns limit, after the slew step above
+# had run. Every SRAM input whose driver is new gets a buffer of its own in
+# front of the pin, so that the new cell drives only that buffer's input.
+set sram_input_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {![$term isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "" || [dict exists $placed_before [$driver getName]]} {
+            continue
+        }
+        # just outside the pin halo, on the side the pins face (the core's
+        # middle), so that the legalizer keeps it in front of its pin
+        lassign [$term getAvgXY] found x y
+        set middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+        set step [ord::microns_to_dbu [expr {$::env(SRAM_PIN_HALO) + 3}]]
+        set y [expr {$y < $middle ? $y + $step : $y - $step}]
+        insert_buffer -load_pins [get_pins [$inst getName]/[[$term getMTerm] getName]] -buffer_cell sg13g2_buf_2 \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_sram_in_$sram_input_buffers -net_name eco_sram_in_net_$sram_input_buffers
+        incr sram_input_buffers
+    }
+}
+puts "ECO: $sram_input_buffers buffers in front of SRAM inputs driven by new cells"
 
-# repairs by kind
+# Room for the new and resized cells
+# Decap cells under a new or resized cell, or within 2 um of it on its
+# row, are taken out, so that it is legalized where the repair put it.
+proc box_of {inst margin} {
+    set box [$inst getBBox]
+    list [expr {[$box xMin] - $margin}] [$box yMin] [expr {[$box xMax] + $margin}] [$box yMax]
+}
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed_before $name]
+            || [lindex [dict get $placed_before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    }
+}
+set margin [ord::microns_to_dbu 2]
+set tile [ord::microns_to_dbu 10]
+set decap_tiles [dict create]
+foreach inst [$block getInsts] {
+    if {[string match DECAP_* [$inst getName]]} {
+        set box [$inst getBBox]
+        dict lappend decap_tiles [expr {[$box xMin] / $tile}],[expr {[$box yMin] / $tile}] $inst
+    }
+}
+set freed {}
+foreach inst $changed {
+    lassign [box_of $inst $margin] x0 y0 x1 y1
+    for {set column [expr {$x0 / $tile - 1}]} {$column <= $x1 / $tile} {incr column} {
+        for {set row [expr {$y0 / $tile - 1}]} {$row <= $y1 / $tile} {incr row} {
+            if {![dict exists $decap_tiles $column,$row]} {
+                continue
+            }
+            foreach decap [dict get $decap_tiles $column,$row] {
+                set box [$decap getBBox]
+                if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                    dict set freed [$decap getName] $decap
+                }
+            }
+        }
+    }
+}
+dict for {name decap} $freed {
+    odb::dbInst_destroy $decap
+    dict unset placed_before $name
+}
+puts "ECO: [dict size $freed] decap cells removed to make room for [llength $changed] new and resized cells"
+
+# Only new and resized cells may move, so the rest are locked while the
+# legalizer runs.
+proc legalize_new_cells {block placed_before} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $placed_before $name] && [$inst getPlacementStatus] eq "PLACED"
+                && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+set intended [dict create]
+foreach inst $changed {
+    dict set intended [$inst getName] [$inst getLocation]
+}
+legalize_new_cells $block $placed_before
+# how far the legalizer moved the new and resized cells, by kind
+set moved [dict create]
+dict for {name location} $intended {
+    set inst [$block findInst $name]
+    lassign $location x0 y0
+    lassign [$inst getLocation] x1 y1
+    set distance [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+    regsub {_?[0-9]+$} $name {} kind
+    if {![dict exists $moved $kind] || $distance > [lindex [dict get $moved $kind] 0]} {
+        dict set moved $kind [list $distance $name]
+    }
+}
+dict for {kind worst} $moved {
+    puts [format "ECO: legalized %-16s furthest %6.1f um (%s)" $kind {*}$worst]
+}
+
+# repairs by kind, and the nets that they touched
+# A net is routed again when its pins changed (a pin swap keeps their
+# count) or when one of its cells is new, resized or moved.
 set tally [dict create]
+set touched_nets [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
+    if {![dict exists $placed_before $name]
+            || [dict get $placed_before $name] ne [list $master [$inst getLocation]]} {
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched_nets [$net getName] $net
+            }
+        }
+    }
+    if {[string match DECAP_* $name] || [string match FILLER_* $name]} {
+        continue
+    }
     if {![dict exists $placed_before $name]} {
         if {[string match eco_cap_* $name]} {
             dict incr tally "SRAM output buffers"
         } elseif {[string match eco_slew_* $name]} {
             dict incr tally "slew buffers"
+        } elseif {[string match eco_sram_in_* $name]} {
+            dict incr tally "SRAM input buffers"
         } elseif {[string match sg13g2_dlygate* $master] || [string match hold* $name]} {
             dict incr tally "hold cells"
         } else {
@@ -215,38 +317,35 @@ foreach inst [$block getInsts] {
 set changed_nets 0
 foreach net [$block getNets] {
     set name [$net getName]
-    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] != $pins} {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
         incr changed_nets
+        if {![$net isSpecial]} {
+            dict set touched_nets $name $net
+        }
     }
 }
 dict set tally "nets with new pins" $changed_nets
-foreach kind {"SRAM output buffers" "slew buffers" "setup buffers and other new cells" "hold cells" "resized cells" "moved cells" "nets with new pins"} {
+dict set tally "decap cells removed" [dict size $freed]
+foreach kind {"SRAM output buffers" "slew buffers" "setup buffers and other new cells" "hold cells"
+              "SRAM input buffers" "resized cells" "moved cells" "nets with new pins" "decap cells removed"} {
     puts [format "ECO repairs: %-34s %6d" $kind [expr {[dict exists $tally $kind] ? [dict get $tally $kind] : 0}]]
 }
 
-source [file join $::env(LDV_FLOW_DIR) decap.tcl]
-
-# Routed again only where the repairs touched, the router could not clear the
-# old wires around the new ones (1,733 markers left on a small test block).
-# Every signal net is therefore routed afresh inside the new guides.
-set rerouted 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+# new routes for the touched nets only
+set destroyed 0
+dict for {name net} $touched_nets {
+    if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        incr rerouted
     }
+    incr destroyed
 }
-puts [format "ECO repairs: %-34s %6d" "nets routed again" $rerouted]
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+puts [format "ECO repairs: %-34s %6d" "nets routed again (touched)" $destroyed]
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# antenna repair and detailed route
-# Diodes go in on the global routes first, for every net within
-# ANTENNA_RATIO_MARGIN percent of the ratio, as in the flow's global route.
-# After detailed routing only real violations get more, since each round
-# routes again, about 10 minutes a round (run r11 applied the margin after
-# detailed routing and took a round for each one or two nets).
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+# detailed route and antenna repair
+# The route stage put diodes on every net within ANTENNA_RATIO_MARGIN
+# percent of the ratio; here only real violations of the new routes get
+# more, as each round is another detailed route.
 check_placement -verbose
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
@@ -275,9 +374,3 @@ check_placement -verbose
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# The new routes, extracted again. This comes after the database is
-# written, since extract_parasitics drops the router's patches (r09 wrote
-# its database after it and lost 9,783 of them: Min_Area markers).
-ldv_extract 5_4_eco_output
-ldv_report "after the repairs and the new routes, extracted"

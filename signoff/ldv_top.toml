@@ -62,3 +62,7 @@ built = "build/views/ldv_top.lef"
 [[rebuilt]]
 committed = "views/ldv_top_*.lib"
 built = "build/views/ldv_top_*.lib"
+
+[[rebuilt]]
+committed = "views/ldv_top.*.sdc"
+built = "build/views/ldv_top.*.sdc"

@@ -21,7 +21,7 @@ proc read_text {path} {
     return $text
 }
 
-set files {ldv_top.lef ldv_top_slow.lib ldv_top_typ.lib ldv_top_fast.lib}
+set files {ldv_top.lef ldv_top_slow.lib ldv_top_typ.lib ldv_top_fast.lib ldv_top.func.sdc ldv_top.shift.sdc}
 foreach file $files {
     if {![file readable $folder/$file]} {
         puts "VIEWS FAIL: cannot read $folder/$file"

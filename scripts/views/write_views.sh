@@ -19,9 +19,6 @@ rm -f "$out"/ldv_top*
 # GDS, with the SRAM layouts merged as signed off
 cp "$gds" "$out/ldv_top.gds"
 
-# mode constraints as signed off
-cp flow/ldv_top.func.sdc flow/ldv_top.shift.sdc "$out/"
-
 # netlists, LEF abstract and the corners' parasitics
 ODB=$odb OUT=$out openroad -no_init -threads 3 -exit scripts/views/layout_views.tcl \
     > "$out/log/layout_views.log" 2>&1 || {
@@ -38,6 +35,31 @@ for corner in slow typ fast; do
         echo "VIEWS FAIL: $corner timing model, see $out/log/timing_model_$corner.log"
         exit 1
     }
+done
+
+# Hand-off constraints, one plain SDC a mode with numbers, written from the
+# flow's mode constraints on the final layout with the tree built
+for mode in func shift; do
+    ODB=$odb MODE=$mode SPEF_DIR=$out OUT=$out/ldv_top.$mode.sdc \
+        openroad -no_init -threads 3 -exit scripts/views/write_sdc.tcl > "$out/log/write_sdc_$mode.log" 2>&1 || {
+        tail -5 "$out/log/write_sdc_$mode.log"
+        echo "VIEWS FAIL: $mode constraints, see $out/log/write_sdc_$mode.log"
+        exit 1
+    }
+done
+
+# Each one read back in fresh sessions that never source the sign-off
+# tool's helper, a corner a session, with the ports' worst slacks
+for mode in func shift; do
+    for corner in slow typ fast; do
+        ODB=$odb CORNER=$corner MODE=$mode SPEF=$out/ldv_top_$corner.spef SDCS="view=$out/ldv_top.$mode.sdc" \
+            openroad -no_init -threads 3 -exit scripts/views/port_slacks.tcl > "$out/log/read_sdc_${mode}_$corner.log" 2>&1 || {
+            grep '^PORTS' "$out/log/read_sdc_${mode}_$corner.log" || tail -5 "$out/log/read_sdc_${mode}_$corner.log"
+            echo "VIEWS FAIL: the $mode constraints do not read back at the $corner corner, see $out/log/read_sdc_${mode}_$corner.log"
+            exit 1
+        }
+        grep '^PORTS' "$out/log/read_sdc_${mode}_$corner.log"
+    done
 done
 
 VIEWS=$out openroad -no_init -threads 3 -exit scripts/views/check_views.tcl 2>&1 | tee "$out/log/check_views.log" \
