@@ -212,7 +212,7 @@ set decap_tiles [dict create]
 foreach inst [$block getInsts] {
     if {[string match DECAP_* [$inst getName]]} {
         set box [$inst getBBox]
-        dict lappend decap_tiles [expr {[$box xMin] / $tile}],[expr {[$box yMin] / $tile}] $inst
+        dict lappend decap_tiles [expr {[$box xMin] / $tile}],[expr {[$box yMin] / $tile}] [$inst getName]
     }
 }
 set freed {}
@@ -223,17 +223,17 @@ foreach inst $changed {
             if {![dict exists $decap_tiles $column,$row]} {
                 continue
             }
-            foreach decap [dict get $decap_tiles $column,$row] {
-                set box [$decap getBBox]
+            foreach decap_name [dict get $decap_tiles $column,$row] {
+                set box [[$block findInst $decap_name] getBBox]
                 if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-                    dict set freed [$decap getName] $decap
+                    dict set freed $decap_name 1
                 }
             }
         }
     }
 }
-dict for {name decap} $freed {
-    odb::dbInst_destroy $decap
+foreach name [dict keys $freed] {
+    odb::dbInst_destroy [$block findInst $name]
     dict unset placed_before $name
 }
 puts "ECO: [dict size $freed] decap cells removed to make room for [llength $changed] new and resized cells"
@@ -260,6 +260,56 @@ foreach inst $changed {
     dict set intended [$inst getName] [$inst getLocation]
 }
 legalize_new_cells $block $placed_before
+
+# A cell that the legalizer took more than 10 um away found no gap near its
+# spot, mostly in the bank, where decaps fill every free site (run r13
+# trial: a hold cell moved 108 um). The decaps within 10 um of its spot, on
+# its rows and the rows next to them, are taken out, and it is legalized
+# again from its spot.
+set reach [ord::microns_to_dbu 10]
+set far {}
+dict for {name location} $intended {
+    set inst [$block findInst $name]
+    lassign $location x0 y0
+    lassign [$inst getLocation] x1 y1
+    if {abs($x1 - $x0) + abs($y1 - $y0) > $reach} {
+        lappend far $inst
+    }
+}
+if {[llength $far]} {
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set freed_again 0
+    foreach inst $far {
+        lassign [dict get $intended [$inst getName]] x y
+        set x0 [expr {$x - $reach}]
+        set x1 [expr {$x + $reach + [[$inst getMaster] getWidth]}]
+        set y0 [expr {$y - $row_height}]
+        set y1 [expr {$y + [[$inst getMaster] getHeight] + $row_height}]
+        for {set column [expr {$x0 / $tile - 1}]} {$column <= $x1 / $tile} {incr column} {
+            for {set row [expr {$y0 / $tile - 1}]} {$row <= $y1 / $tile} {incr row} {
+                if {![dict exists $decap_tiles $column,$row]} {
+                    continue
+                }
+                foreach decap_name [dict get $decap_tiles $column,$row] {
+                    if {[dict exists $freed $decap_name]} {
+                        continue
+                    }
+                    set decap [$block findInst $decap_name]
+                    set box [$decap getBBox]
+                    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                        dict set freed $decap_name 1
+                        dict unset placed_before $decap_name
+                        odb::dbInst_destroy $decap
+                        incr freed_again
+                    }
+                }
+            }
+        }
+        $inst setLocation $x $y
+    }
+    puts "ECO: [llength $far] cells legalized over 10 um away, $freed_again more decap cells removed around their spots"
+    legalize_new_cells $block $placed_before
+}
 # how far the legalizer moved the new and resized cells, by kind
 set moved [dict create]
 dict for {name location} $intended {
