@@ -515,11 +515,13 @@ Changes after the freeze, each with its reason:
   core; the host sees no change beyond 7 ns on a transfer of about nine
   ``clk_reg`` cycles. The outline stays as sized (33 more flip-flops).
 
-The RTL of release 1.0 is that of cb615fa. Everything changed after it is
-in the implementation: the SRAM strips, synthesis without ABC's buffers,
-the transition limit, hold repaired to 0.15 ns through the whole flow,
-decap cells, and an ECO that removes the old antenna diodes and splits
-nets that the new ones take over the fanout limit (runs r11 and r12).
+The RTL of releases 1.0 and 1.1 is that of cb615fa. Everything changed
+after it is in the implementation: the SRAM strips, synthesis without
+ABC's buffers, the transition limit, hold repaired to 0.15 ns through the
+whole flow, decap cells, and an ECO that splits nets that the antenna
+diodes take over the fanout limit (runs r11 and r12). Release 1.1 places
+the decaps before detailed routing, so the layout is routed once, and the
+ECO routes again only the nets that its repairs touched (run r13).
 
 Power grid
 ----------
@@ -536,12 +538,13 @@ TopMetal2 grid crosses the TopMetal1 straps.
 
 Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) fill the free
 sites within about 20 um of every clock driver and every register of the
-bank. They are placed after the ECO's repairs and before its detailed
-routing. Filled in after routing, as plain fill is, a decap's Metal1
-finger can come 0.165 um from the Metal1 pad of a Via1 that the router has
-put at the edge of the next cell, against the 0.18 um of rule M1.b. The
-cells are clean alone and in every abutment, and with the router working
-around them the rule holds.
+bank. They are placed on the global routes, just before detailed routing
+(``PRE_DETAIL_ROUTE_TCL``). Filled in after routing, as plain fill is, a
+decap's Metal1 finger can come 0.165 um from the Metal1 pad of a Via1 that
+the router has put at the edge of the next cell, against the 0.18 um of
+rule M1.b. The cells are clean alone and in every abutment, and with the
+router working around them the rule holds. The ECO takes out the decaps
+where its new cells go, and only those.
 
 Clocking and timing budget
 --------------------------
@@ -590,7 +593,14 @@ of its own delay and leaves the net open to coupling noise. The kit's
 Liberty limit of 0.595 ns. The flow repairs slew to 20% under the limit
 after placement, after the clock tree and after global routing, because
 extracted wires read slower than the estimates, and the ECO buffers what
-still reads over 0.95 ns once the layout is extracted.
+still reads over 0.95 ns once the layout is extracted, and every SRAM input
+over 0.5 ns. A net that the ECO itself creates has no extracted wire yet,
+so its slew reads as a bare pin's. In r12 a hold delay cell that the ECO
+put in front of ``LOG0/A_DIN[5]`` drove the pin over its wire at 0.568 ns,
+and no step of the ECO saw it. Since r13 every SRAM input whose driver the
+ECO creates gets an ``sg13g2_buf_2`` of its own just outside the pin halo,
+and the own checks hold every SRAM input under 0.5 ns at the slow corner
+on the sign-off's parasitics (``scripts/sram_inputs.tcl``).
 
 Port budgets count from the mean clock arrival at the registers. The ADC
 input has 7.142 - 2.9 - 0.21 = 4.03 ns inside the block, the east outputs

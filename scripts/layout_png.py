@@ -1,6 +1,9 @@
 """Small layout picture from scripts/dump_cells.tcl output, coloured by unit.
 
-python3 scripts/layout_png.py CELLS.txt OUT.png [WIDTH]
+python3 scripts/layout_png.py CELLS.txt OUT.png [WIDTH] [MARKED.txt]
+
+Instances named in MARKED.txt, one name a line, are drawn over the rest as
+black squares of 5 pixels.
 """
 import struct
 import sys
@@ -49,6 +52,10 @@ def write_png(path, width, height, pixels):
 def main():
     source, target = sys.argv[1], sys.argv[2]
     width = int(sys.argv[3]) if len(sys.argv) > 3 else 800
+    marked = set()
+    if len(sys.argv) > 4:
+        with open(sys.argv[4]) as names:
+            marked = {line.strip() for line in names if line.strip()}
     cells = []
     with open(source) as lines:
         _, die_x, die_y = lines.readline().split()
@@ -74,6 +81,20 @@ def main():
             row = y * width * 3
             for x in range(left, right):
                 pixels[row + 3 * x:row + 3 * x + 3] = bytes(rgb)
+
+    # marked cells on top
+    found = 0
+    for name, kind, x0, y0, x1, y1 in cells:
+        if name not in marked:
+            continue
+        found += 1
+        centre_x = int((x0 + x1) / 2 * scale)
+        centre_y = height - int((y0 + y1) / 2 * scale)
+        for y in range(max(0, centre_y - 2), min(height, centre_y + 3)):
+            for x in range(max(0, centre_x - 2), min(width, centre_x + 3)):
+                pixels[(y * width + x) * 3:(y * width + x) * 3 + 3] = bytes((0, 0, 0))
+    if found != len(marked):
+        sys.exit(f"layout_png: {len(marked) - found} of {len(marked)} marked cells are not in {source}")
     write_png(target, width, height, pixels)
 
 

@@ -66,15 +66,18 @@ timing rests on the kit's Liberty views, which exist for all three corners.
 | Liberty timing models, mode `func` | `views/ldv_top_{slow,typ,fast}.lib` (committed) | `make views` |
 | netlist for simulation, and with supplies for LVS | `build/views/ldv_top.v`, `ldv_top.pg.v` | `make views` |
 | SPEF at each sign-off corner | `build/views/ldv_top_{slow,typ,fast}.spef` | `make views` |
-| SDC of each mode, as signed off | `build/views/ldv_top.{func,shift}.sdc` | `make views` |
+| SDC of each mode, plain SDC with numbers | `views/ldv_top.{func,shift}.sdc` (committed) | `make views` |
 | specification | `doc/plan.rst`, `doc/interface.rst` | |
 | integration notes | `doc/integration.rst` | |
 | reference model | `model/` | |
 
 `make views` builds every view from the final database and `make signoff`
-runs it before the sign-off, which compares the committed LEF and Liberty
-with the ones just built (`[[rebuilt]]`). The GDS, netlists and SPEF are
-built, never committed.
+runs it before the sign-off, which compares the committed LEF, Liberty and
+SDC with the ones just built (`[[rebuilt]]`). Each mode's SDC is written by
+`write_sdc` from the flow's constraints on the final database with the tree
+built, and `make views` reads it back at each corner in a fresh OpenROAD
+session that never sources the sign-off tool's helper, failing where it
+does not read. The GDS, netlists and SPEF are built, never committed.
 
 ## Layout of the repository
 
@@ -117,9 +120,13 @@ sign-off gives: the floorplan check, the scan shift through all eight
 chains on the final netlist, the four-state reset check on the final
 netlist, the TopMetal2 check on the GDS, the accumulator loop of every bin
 (table in `build/ldv_top/acc_paths.rst`), the latency of every workload
-run, the SRAM net lengths, and the SRAM clock lead with the lead window of
-the SRAM paths at each corner with the sign-off's parasitics. It fails if
-the sign-off or an own check fails.
+run, the SRAM net lengths, the SRAM clock lead with the lead window of
+the SRAM paths at each corner with the sign-off's parasitics, every SRAM
+input under 0.5 ns at the slow corner (`scripts/sram_inputs.tcl`), and the
+ports' worst slacks through the hand-off SDC beside those through the
+flow's SDC, both modes at every corner (`scripts/views/port_slacks.tcl`,
+table in `build/ldv_top/port_slacks.txt`). It fails if the sign-off or an
+own check fails.
 
 `make proofs` runs the mutant proofs in `formal/` (outside CI, about three
 minutes); both pass.
@@ -145,12 +152,21 @@ Open or left as they are, listed so they are not lost:
 - Mutant 91 (the host port clears its held request words on the same
   `clk_reg` edge as the request level, instead of a cycle later) survives
   the testbench. `formal/mutant_91.sby` proves by k-induction of depth 72
-  (smtbmc with Yices; Z3 stopped on a sort error while writing the trace)
-  that it never reaches `reg_ack`, `reg_rdata` or the settings, under the
-  interface's host and reset rules and reads answered 1 to 8 cycles after
-  their request. Proved lemmas state that the two copies differ only in the
-  first three `clk_reg` cycles of a port reset. It does show at the port's
-  own outputs, so no test at the pins can kill it.
+  (smtbmc with Yices) that it never reaches `reg_ack`, `reg_rdata` or the
+  settings, under the interface's host and reset rules and reads answered
+  1 to 8 cycles after their request. Proved lemmas state that the two
+  copies differ only in the first three `clk_reg` cycles of a port reset.
+  It does show at the port's own outputs, so no test at the pins can kill
+  it. With Z3 the same task ends at its 900 s time-out undecided: without
+  `--stbv` the base case had reached step 38 of 72 and the induction had
+  worked back to step 12, and with `--stbv` step 35 and step 20 (runs of
+  this release, same RTL). Yices is sound to use here because the logic
+  under the proof holds no arithmetic wider than a 4-bit count: after
+  `prep`, `ldv_regs` and `ldv_host_port` hold only 12-bit address
+  comparators, multiplexers, gates and flip-flops, and the proof harness
+  adds 2- to 4-bit cycle counters, so no wide sum is left in which the
+  two solvers' bit-vector arithmetic could differ. The proof of mutant 100
+  keeps Z3.
 - Mutant 100 survives the testbench, and `formal/mutant_100.sby` proves by k-induction
   (smtbmc, Z3) that it never shows where `est_run_start` is read: the
   mutant inverts the register's next value, and the consumers read it
