@@ -10,11 +10,13 @@ the capture SRAMs (CAP0 to CAP3) at the west end and the log SRAMs (LOG0,
 LOG1) at the east end. What each port does is specified in
 ``interface.rst``.
 
-Every figure below comes from the release run r12: its final database
-(``build/flow/results/ihp-sg13g2/ldv_top/eco/6_final.odb``), the views that
-``make views`` built from it, and its sign-off run, unless the text names
-another source. Run r12 ended in ``SIGNOFF PASS ldv_top: 30 passed``, and
-every own check of ``make signoff`` passed on the same layout.
+Every figure below comes from the release run r13 (release 1.1): its
+final database (``build/flow/results/ihp-sg13g2/ldv_top/eco/6_final.odb``),
+the views that ``make views`` built from it, and its sign-off run, unless
+the text names another source. The layout figures are printed by
+``scripts/integration_figures.sh build``. Run r13 ended in ``SIGNOFF PASS
+ldv_top: 30 passed``, and every own check of ``make signoff`` passed on the
+same layout.
 
 Pins
 ----
@@ -75,7 +77,7 @@ VDD    28      66.78, 142.38, ... 2,107.98
 VSS also has two short straps at 436.94 um, in the channels between CAP0 and
 CAP1 (948.15 to 1,070.37 um from the south edge) and between CAP2 and CAP3
 (10.71 to 132.93 um). Nothing of the block is drawn on TopMetal2, which is
-left to the chip, and the r12 GDS holds no TopMetal2 shape.
+left to the chip, and the r13 GDS holds no TopMetal2 shape.
 
 The chip must feed the straps from its own TopMetal2 grid, which must run
 east to west over the macro and cross every strap, with TopVia2 at each
@@ -90,11 +92,11 @@ them on a short VSS strap.
 =====  =================  ===============  =====
 rail   worst drop         average drop     limit
 =====  =================  ===============  =====
-VDD    1.89 mV (0.16%)    0.40 mV          3%
+VDD    1.78 mV (0.15%)    0.40 mV          3%
 VSS    1.56 mV (0.13%)    0.41 mV          3%
 =====  =================  ===============  =====
 
-The drop was computed by the r12 sign-off run at 1.2 V, static, with ideal
+The drop was computed by the r13 sign-off run at 1.2 V, static, with ideal
 supplies at those points and the typical-corner power of the sustained
 workload (60.7 mW). The 3% limit is only the block's share, measured from the
 straps. The chip's own drop from its pads to the TopMetal2 crossings adds to
@@ -118,9 +120,9 @@ jitter must fit within them. The two clocks need no phase relation, because
 only the request and acknowledge levels cross between them, each through a
 two-flop synchronizer, and the words they qualify are held while they do.
 
-The clock insertion delays of r12 are below, in ns. The model columns are
+The clock insertion delays of r13 are below, in ns. The model columns are
 the Liberty view's ``min_clock_tree_path`` and ``max_clock_tree_path`` for a
-rising edge (the falling edge differs by at most 0.13 ns). The register
+rising edge (the falling edge differs by at most 0.10 ns). The register
 columns come from a static timing run of the final database with the views'
 SPEF and the sign-off constraints of mode ``func``, one OpenROAD session for
 each corner. Each register's arrival is taken midway between its early and
@@ -131,12 +133,12 @@ lowest, the mean (the reference of the port budgets) and the highest over
 ======  ============  =========  =========  =============  ==============  =============  ======
 corner  clock         model min  model max  register min   register mean   register max   skew
 ======  ============  =========  =========  =============  ==============  =============  ======
-slow    ``clk_core``  1.31       2.39       2.13           2.37            2.64           0.52
-slow    ``clk_reg``   0.75       0.81       1.01           1.05            1.06           0.05
-typ     ``clk_core``  0.82       1.54       1.37           1.51            1.68           0.31
-typ     ``clk_reg``   0.49       0.53       0.63           0.67            0.68           0.05
-fast    ``clk_core``  0.56       1.08       0.94           1.04            1.17           0.22
-fast    ``clk_reg``   0.35       0.38       0.42           0.45            0.46           0.05
+slow    ``clk_core``  1.32       2.39       2.12           2.37            2.64           0.52
+slow    ``clk_reg``   0.75       0.82       1.01           1.05            1.06           0.05
+typ     ``clk_core``  0.83       1.55       1.37           1.51            1.68           0.31
+typ     ``clk_reg``   0.49       0.56       0.63           0.67            0.69           0.06
+fast    ``clk_core``  0.56       1.08       0.95           1.04            1.15           0.21
+fast    ``clk_reg``   0.35       0.40       0.42           0.45            0.47           0.05
 ======  ============  =========  =========  =============  ==============  =============  ======
 
 The two sets differ in two ways. The model's minimum is the clock pin of
@@ -146,9 +148,10 @@ register mean on purpose (by 0.63 to 0.78 ns at the slow corner, 0.44 to
 max minus min is not a skew between registers. The model also sees an
 ideal edge at the clock pin, while sign-off drives the pin from
 ``sg13g2_buf_4`` like every input. Each clock pin loads its driver with
-about 155 fF (153 fF ``clk_core``, 155 fF ``clk_reg`` in the slow model),
-and the slower edge puts every register 0.25 to 0.26 ns later at the slow
-corner (0.13 to 0.14 ns typical, 0.07 to 0.08 ns fast). With an ideal edge
+about 154 fF in the slow model, and the slower edge puts the register
+mean 0.24 to 0.25 ns later at the slow corner (0.13 to 0.14 ns typical,
+0.07 to 0.08 ns fast), and single registers 0.24 to 0.27 ns later at the
+slow corner. With an ideal edge
 and no derate, the latest register arrives exactly at the model's maximum.
 
 Either reset may be asserted and released at any time on its own. It is
@@ -166,7 +169,7 @@ Port timing
 -----------
 
 The block is signed off against the budgets below. Delays count from the
-mean clock arrival at the block's registers (at the slow corner in r12,
+mean clock arrival at the block's registers (at the slow corner in r13,
 2.37 ns after the edge at the ``clk_core`` pin and 1.05 ns after the edge at
 ``clk_reg``), and the last column is what remains inside the block after the
 delay and the setup uncertainty.
@@ -191,7 +194,7 @@ Every input is timed as driven by ``sg13g2_buf_4`` and every output into
 10 fF. The chip should drive each input from a cell at least that strong
 near the pin, and buffer each output near the pin where its wire is long, as
 the east outputs will be on their way to the serializer. Some input pins
-load their driver with up to 85 fF in the slow model (``reg_wdata``), from
+load their driver with up to 84 fF in the slow model (``reg_wdata``), from
 the wire and the antenna diodes behind them. Each functional output is
 driven by a flip-flop through a port buffer, on some east bits with a hold
 delay cell between them, and ``adc_data`` reaches the input register through
@@ -210,25 +213,27 @@ clock-to-output.
 =====================================  ========  ===============  ============  ============  ============
 ports                                  clock     arc              slow          typ           fast
 =====================================  ========  ===============  ============  ============  ============
-``adc_data``                           clk_core  setup            -0.82         -0.60         -0.48
-``adc_data``                           clk_core  hold             1.28          0.85          0.64
-``reg_req``, ``reg_write``,            clk_reg   setup            1.12          0.63          0.37
+``adc_data``                           clk_core  setup            -0.82         -0.60         -0.47
+``adc_data``                           clk_core  hold             1.26          0.84          0.63
+``reg_req``, ``reg_write``,            clk_reg   setup            1.10          0.62          0.36
 ``reg_addr``, ``reg_wdata[15:0]``
-``reg_req``, ``reg_write``,            clk_reg   hold             0.27          0.21          0.16
+``reg_req``, ``reg_write``,            clk_reg   hold             0.28          0.22          0.17
 ``reg_addr``, ``reg_wdata[15:0]``
-``rst_core_n``                         clk_core  setup            -1.22         -0.84         -0.65
-``rst_reg_n``                          clk_reg   setup            0.03          -0.02         -0.06
-``vel_word``                           clk_core  clock to output  2.56 to 3.18  1.65 to 2.05  1.15 to 1.42
-``vel_valid``                          clk_core  clock to output  2.94 to 2.98  1.86 to 1.88  1.28 to 1.29
-``len_pulse``, ``len_dir``             clk_core  clock to output  3.31 to 3.39  2.11 to 2.15  1.46 to 1.49
-``reg_ack``                            clk_reg   clock to output  1.30 to 1.32  0.83 to 0.84  0.57 to 0.58
-``reg_rdata``                          clk_reg   clock to output  1.27 to 1.70  0.83 to 1.08  0.58 to 0.72
+``rst_core_n``                         clk_core  setup            -1.19         -0.82         -0.64
+``rst_reg_n``                          clk_reg   setup            0.05          -0.01         -0.05
+``vel_word``                           clk_core  clock to output  2.56 to 3.18  1.66 to 2.05  1.16 to 1.42
+``vel_valid``                          clk_core  clock to output  2.92 to 2.96  1.85 to 1.87  1.27 to 1.29
+``len_pulse``, ``len_dir``             clk_core  clock to output  3.31 to 3.37  2.10 to 2.14  1.46 to 1.48
+``reg_ack``                            clk_reg   clock to output  1.32 to 1.33  0.84 to 0.85  0.58
+``reg_rdata``                          clk_reg   clock to output  1.28 to 1.72  0.84 to 1.09  0.59 to 0.72
 =====================================  ========  ===============  ============  ============  ============
 
 The resets have a setup arc only, since they are asynchronous at the pin
 and have no hold check. The scan ports are used in mode ``shift``, which the
-model does not cover, and ``scan_out`` is held low in ``func``, so it has
-no arc.
+model does not cover. Their ``scan_in`` arcs in the model are those of
+mode ``func``, where each reaches its first flip-flop's scan input, while
+``scan_out`` is held low and ``scan_en`` is held at 0 in ``func``, so
+neither has an arc.
 
 Scan
 ----
@@ -236,10 +241,10 @@ Scan
 The block has 8 scan chains, with one ``scan_in`` and one ``scan_out`` bit
 each. In shift mode ``scan_en`` is high and both clocks run at 25 MHz. Each
 chain stays within one clock domain, so both clocks must be pulsed during
-shift. The chains of r12 were counted on the final database, from each
+shift. The chains of r13 were counted on the final database, from each
 chain's ``scan_out`` gate back through the flip-flops' scan inputs to its
 ``scan_in`` pin, and together they hold all 7,138 flip-flops of the block.
-A full load takes 1,011 shift cycles. The r12 scan shift simulation passed
+A full load takes 1,011 shift cycles. The r13 scan shift simulation passed
 through all 8 chains on the final netlist.
 
 =====  ==================  ===================  ============  ===========
@@ -265,7 +270,7 @@ Latency
 -------
 
 The latency is fixed at 35 ``clk_core`` cycles for every block and every
-``BIN_COUNT``. In r12 the testbench measured 35 for every word of the
+``BIN_COUNT``. In r13 the testbench measured 35 for every word of the
 sustained workload, on the RTL and on the final netlist. It counts from the
 edge that registers the last sample of a block at ``adc_data`` to the edge
 that presents that block's ``vel_valid``. For example, with cycle 0 registering the first
@@ -278,10 +283,12 @@ compensates the latency as a constant. Registers that the chip adds before
 Decoupling
 ----------
 
-The ECO fills the free sites within about 20 um of every clock driver and
-every register of the bank with decap cells. In r12 it placed 24,906
-``sg13g2_decap_8`` and 6,861 ``sg13g2_decap_4``, 366,121 um2 in all, near
-2,167 clock drivers and 2,815 bank registers. A small-signal simulation of
+Decap cells fill the free sites within about 20 um of every clock driver
+and every register of the bank. In r13 the flow placed 25,016
+``sg13g2_decap_8`` and 6,852 ``sg13g2_decap_4`` before detailed routing,
+near 2,167 clock drivers and 2,815 bank registers, and the ECO took out 386
+of them to make room for its cells. The final layout holds 24,725
+``sg13g2_decap_8`` and 6,757 ``sg13g2_decap_4``, 363,067 um2 in all. A small-signal simulation of
 the kit's transistor netlists of the two cells (ngspice, typical models,
 1.2 V, 25 C, 1 MHz) gives about 35.5 fF for each ``sg13g2_decap_8`` and
 17.9 fF for each ``sg13g2_decap_4``, so the block brings about 1.0 nF
@@ -295,9 +302,19 @@ Views
 ``make views`` builds the final database and GDS (``make -C flow eco``) and
 then writes the hand-off views into ``build/views/`` with
 ``scripts/views/write_views.sh``. ``make signoff`` runs it before the
-sign-off run. The LEF and the Liberty views are also kept in ``views/``,
-and every sign-off run compares them with the ones it builds (in r12 they
-matched).
+sign-off run. The LEF, the Liberty views and the two SDC files are also
+kept in ``views/``, and every sign-off run compares them with the ones it
+builds.
+
+Each SDC is written by ``write_sdc`` after the flow's constraints of its
+mode are read on the final database with the clock tree built and the
+three corners loaded. It holds numbers only, with no ``source`` line and
+no procedure or path of any tool. Each port delay refers by
+``-reference_pin`` to the clock pin of the register nearest the mean clock
+arrival at all three corners, so the budgets follow the built tree at
+every corner. ``make views`` reads each SDC back at each corner in an
+OpenROAD session that never loads the sign-off tool's helper, and fails
+where one does not read or leaves a port slack negative.
 
 =====================================  ====================================================
 file                                   contents

@@ -567,20 +567,20 @@ launched by a register after the SRAM's edge. It takes the same time from
 setup at the SRAM inputs and from hold on the read path. So the lead may
 fall by the smaller of the read setup and input hold slacks, and rise by
 the smaller of the input setup and read hold slacks, before a path fails.
-On the extracted layout of run r12 (``scripts/sram_lead.tcl``, sign-off
+On the extracted layout of run r13 (``scripts/sram_lead.tcl``, sign-off
 parasitics) the six SRAMs give:
 
 =======  =================  ==========================  ===================
 corner   built lead (ns)    lead the paths allow (ns)   bound by
 =======  =================  ==========================  ===================
-slow     0.630 to 0.781     0.589 to 4.341              input hold, input setup
-typical  0.439 to 0.536     0.371 to 2.886              input hold, read hold
-fast     0.329 to 0.398     0.252 to 1.748              input hold, read hold
+slow     0.629 to 0.777     0.551 to 4.341              input hold, input setup
+typical  0.439 to 0.535     0.348 to 2.886              input hold, read hold
+fast     0.331 to 0.399     0.237 to 1.748              input hold, read hold
 =======  =================  ==========================  ===================
 
 The window is the one that all six SRAMs share (the highest lower edge and
 the lowest upper edge). Every built lead lies inside it, and inside its own
-SRAM's window with at least 0.137 ns to spare (CAP0 at the fast corner, bound by
+SRAM's window with at least 0.151 ns to spare (CAP2 at the fast corner, bound by
 hold on ``A_DIN``). The 0.8 ns is therefore the flow's aim, not a
 requirement. The built lead shrinks from the slow to the fast corner with
 the buffer delay it is made of, and hold on the SRAM data inputs is what
@@ -606,23 +606,27 @@ Port budgets count from the mean clock arrival at the registers. The ADC
 input has 7.142 - 2.9 - 0.21 = 4.03 ns inside the block, the east outputs
 3.33 ns, and the register port 20.8 ns of its 40 ns period.
 
-Release 1.0
------------
+Releases
+--------
 
-Release 1.0 is the frozen RTL with the one change listed under Floorplan,
-laid out by run r12. Its sizes and margins as built:
+Both releases are the frozen RTL with the one change listed under
+Floorplan. Release 1.0 was laid out by run r12 and release 1.1 by run r13,
+which places the decaps before detailed routing and routes again in the
+ECO only what its repairs touched. Sizes and margins as built, on the
+extracted layout:
 
-================================  ===========================  ==============================
-item                              derived                      built (run r12, extracted)
-================================  ===========================  ==============================
-outline                           2,160 x 1,080 um, 53%        2,160 x 1,080 um
-placed cells                      33,000 first estimate        56,545, 973,964 um2 without fill
-synthesized cells                 only what the flow keeps     47,409 (sign-off's count)
-``clk_core`` setup, slow          at least 0                   +0.702 ns
-hold, every corner                0.15 ns in the flow          +0.104 ns (fast, mode shift)
-data transition                   1.1 ns, SRAM inputs 0.595    worst 0.568 ns on an SRAM input
-SRAM read flip-flop distance      in front of the pin          ``A_DOUT`` nets 69 to 86 um
-SRAM clock lead, slow             0.589 to 4.341 ns allowed    0.630 to 0.781 ns
-decap cells                       near clock drivers, bank     24,906 decap_8, 6,861 decap_4
-static drop                       3% a rail                    0.158% (1.89 mV)
-================================  ===========================  ==============================
+============================  =========================  =======================  ==========================
+item                          derived                    release 1.0 (r12)        release 1.1 (r13)
+============================  =========================  =======================  ==========================
+outline                       2,160 x 1,080 um, 53%      2,160 x 1,080 um         2,160 x 1,080 um
+placed cells                  33,000 first estimate      56,545, 973,964 um2      56,573, 974,180 um2
+synthesized cells             only what the flow keeps   47,409                   47,409
+``clk_core`` setup, slow      at least 0                 +0.702 ns                +0.567 ns
+hold, every corner            0.15 ns in the flow        +0.104 ns (fast, shift)  +0.117 ns (fast, shift)
+data transition               1.1 ns, SRAM inputs 0.595  SRAM input 0.568 ns      worst SRAM input 0.367 ns
+SRAM read flip-flop distance  in front of the pin        ``A_DOUT`` 69 to 86 um   ``A_DOUT`` 69 to 86 um
+SRAM clock lead, slow         inside the paths' window   0.630 to 0.781 ns        0.629 to 0.777 ns
+decap cells                   near clock drivers, bank   31,767                   31,482
+nets routed again by the ECO  only what it touched       15,205 (all destroyed)   562
+static drop                   3% a rail                  0.158% (1.89 mV)         0.148% (1.78 mV)
+============================  =========================  =======================  ==========================

@@ -139,3 +139,13 @@ SRAMs, in um2.
      - 0 (router and KLayout deck)
      - 56,545
      - 1,358,279
+   * - r13_release
+     - fb4bc09 (route stage built at ed5d3a8, ECO at 68c1a93, inputs unchanged after)
+     - ``make signoff`` from a fresh clone beside the lock: decaps before detailed routing, incremental ECO (562 nets routed again), views with the plain SDC; whole sign-off run SIGNOFF PASS with lock and rebuilt; own checks passed; ``--release`` run
+     - +0.567 (sign-off, extracted)
+     - 0.0
+     - +0.117 (fast corner, mode shift)
+     - 0 (global route)
+     - 0 (router and KLayout deck)
+     - 56,573
+     - 1,358,495

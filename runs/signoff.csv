@@ -2,16 +2,16 @@ name,figure,value
 ldv_top,bench_cycles_per_word,16
 ldv_top,bench_latency_cycles,35
 ldv_top,bench_samples_per_cycle,1
-ldv_top,cell_area_um2,973964
+ldv_top,cell_area_um2,974180
 ldv_top,core_area_um2,2.26481e+06
 ldv_top,die_area_um2,2.3328e+06
-ldv_top,excepted_endpoints,15214
+ldv_top,excepted_endpoints,15212
 ldv_top,exceptions,13
-ldv_top,hold_slack_ns,0.104316
+ldv_top,hold_slack_ns,0.116879
 ldv_top,max_delays_ns,47.142
 ldv_top,period_ns,7.142
-ldv_top,power_mw,60.7335
-ldv_top,setup_slack_ns,0.702165
+ldv_top,power_mw,60.7209
+ldv_top,setup_slack_ns,0.567003
 ldv_top,synth_cells,47409
-ldv_top,timed_endpoints,36745
-ldv_top,wire_length_um,2.22073e+06
+ldv_top,timed_endpoints,36744
+ldv_top,wire_length_um,2.22081e+06

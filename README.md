@@ -10,52 +10,59 @@ carries a predicted velocity across dropouts, captures the raw samples of
 validated bursts in four SRAMs and logs every estimate in two more, which a
 host reads through a request/acknowledge port on its own 25 MHz clock.
 
-![routed layout](runs/r12_final.png)
+![routed layout](runs/r13_final.png)
 
-The picture is the routed layout of run r12, 2,160 x 1,080 um, with the
+The picture is the routed layout of run r13, 2,160 x 1,080 um, with the
 registers coloured by unit (bank red, capture blue, window green, peak
-orange, interpolation yellow, velocity purple, log cyan, registers pink) and
-the six SRAMs dark.
+orange, interpolation yellow, velocity purple, log cyan, registers pink),
+the six SRAMs dark, and the ECO's 162 new cells in black.
 
-**Release 1.0 is signed off.** Run r12 is `make signoff` from a fresh clone
-with the lock beside it. It ends in `SIGNOFF PASS ldv_top: 30 passed; not applicable:
-frozen, levels, faults, record`, every own check of `make signoff` passed on the same layout, and `signoff run
-signoff/ldv_top.toml --release` on the same build ended in `SIGNOFF PASS
-ldv_top: 31 passed`, with its record within 2% of `runs/signoff.csv`. `signoff/pending`
-is empty. Release 1.0 stands at commit d39c89b, where the flow,
-the ECO, the sign-off configuration and the committed views of r12 all
-stood. Later commits change only documents, run records, `runs/signoff.csv`,
-the generator of the size table in `doc/plan.rst`, the mutant proofs in
-`formal/`, and a comment in `flow/config.mk`.
+**Release 1.1 is signed off.** Run r13 is `make signoff` from a fresh clone
+with the lock beside it. It ends in `SIGNOFF PASS ldv_top: 30 passed; not
+applicable: frozen, levels, faults, record`, every own check of `make
+signoff` passed on the same layout, and `signoff run signoff/ldv_top.toml
+--release` on the same build ended in `SIGNOFF PASS ldv_top: 31 passed`,
+with its record matching `runs/signoff.csv` (18 of 18). `signoff/pending`
+is empty. Release 1.1 stands at commit fb4bc09, where the flow, the ECO,
+the sign-off configuration and the committed views of r13 all stood. Later
+commits change only documents, run records and `runs/signoff.csv`. Release
+1.1 routes the layout once: the decap cells go in before detailed routing,
+and the ECO routes again only the nets that its repairs touched (562 of
+56,386). The hand-off SDC is plain SDC with numbers.
+
+| release | commit | run | record |
+|---|---|---|---|
+| 1.1 | fb4bc09 | r13 | `runs/r13_release.rst` |
+| 1.0 | d39c89b | r12 | `runs/r12_release.rst` |
 
 ## Targets and results
 
-Figures are from run r12 (`runs/r12_release.rst`, `runs/signoff.csv`),
-measured on the extracted layout, at commit d39c89b. The SRAM
+Figures are from run r13 (`runs/r13_release.rst`, `runs/signoff.csv`),
+measured on the extracted layout, at commit fb4bc09. The SRAM
 timing rests on the kit's Liberty views, which exist for all three corners.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup, slow corner (1.08 V, 125 C) | 7.142 ns, 0.21 ns uncertainty, 5% derate | +0.702 ns (`u_reset_sync_core.stage2` to the log record gate) | r12, d39c89b |
-| hold, slow, typical and fast corners | 0.05 ns uncertainty | +0.104 ns fast (mode shift), +0.117 fast, +0.159 typical, +0.165 slow (mode func) | r12, d39c89b |
-| clk_reg and the register port crossings | 40 ns, 1.2 ns uncertainty; crossings bounded at 7.142 ns into clk_core and 40 ns into clk_reg | met | r12, d39c89b |
-| clock slew at registers, typical corner | at most 150 ps | 122.3 ps | r12, d39c89b |
-| port skew | at most 0.5 ns (clk_core, func) | 0.226 ns slow | r12, d39c89b |
-| data transitions | 1.1 ns (SDC, both modes), SRAM inputs 0.595 ns | 0 pins over; worst 0.568 ns on `LOG0/A_DIN[5]` | r12, d39c89b |
-| SRAM clock lead | inside the window that the SRAM paths allow (`doc/plan.rst`) | 0.630 to 0.781 ns slow (window 0.589 to 4.341), 0.439 to 0.536 typical, 0.329 to 0.398 fast | r12, d39c89b, `scripts/sram_lead.tcl` |
-| SRAM read flip-flops | beside their `A_DOUT` pins | longest `A_DOUT` net 69 to 86 um; no ECO buffer at an SRAM output | r12, d39c89b, `scripts/sram_nets.tcl` |
-| scan shift, both clocks | 40 ns | met in mode `shift` at every corner (+9.625 ns); shift through all 8 chains on the final netlist | r12, d39c89b |
-| accumulator loop of every bin | one cycle at the slow corner | all 24 met, worst +2.148 ns (bin 10, `acc_re`), extracted | r12, d39c89b, `scripts/acc_paths.tcl` |
-| throughput | 1 sample a cycle, a word every 16 cycles | 1.0 and 16 on RTL and on the final netlist | r12, d39c89b |
-| latency | at most 42 cycles, fixed | 35 for each of 400 words in each of 9 workload runs: RTL, and the synthesized and final netlists from all ones and from random starts with seeds 1, 2 and 3 | r12, d39c89b, `scripts/latency.py` |
-| placed cells | first estimate about 33,000; planned size 56,545 at `BIN_COUNT` 12, the smallest the architecture allows (`doc/plan.rst`) | 56,545 (973,964 um2 without fill); synthesized netlist 47,409 | r12, d39c89b |
-| outline | twice as wide as tall, 53% starting utilization; die_area_um2 at most 2,332,800 | 2,160 x 1,080 um (2,332,800 um2); 53.2% at sizing (r02) | r12, d39c89b |
-| static IR drop | 3% per rail | 0.158% (1.89 mV), fed at the chip's TopMetal2 crossings | r12, d39c89b |
-| power on the workload | | 60.73 mW at the typical corner | r12, d39c89b |
-| DRC, LVS, antenna | clean | 0 markers (router and KLayout deck, 862 rules), LVS clean, 0 antenna nets | r12, d39c89b |
-| TopMetal2 | nothing drawn | no shape | r12, d39c89b, `scripts/tm2_check.py` |
-| hand-off views | equal to the ones built from the final layout | LEF and Liberty equal (`rebuilt`) | r12, d39c89b |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.7% and 97.9%; 30 of 30 and 18 of 20 mutants caught | r12, d39c89b |
+| clk_core setup, slow corner (1.08 V, 125 C) | 7.142 ns, 0.21 ns uncertainty, 5% derate | +0.567 ns (`u_reset_sync_core.stage2` to the log record gate) | r13, fb4bc09 |
+| hold, slow, typical and fast corners | 0.05 ns uncertainty | +0.117 ns fast (mode shift), +0.141 fast, +0.174 typical, +0.193 slow (mode func) | r13, fb4bc09 |
+| clk_reg and the register port crossings | 40 ns, 1.2 ns uncertainty; crossings bounded at 7.142 ns into clk_core and 40 ns into clk_reg | met | r13, fb4bc09 |
+| clock slew at registers, typical corner | at most 150 ps | 94.7 ps | r13, fb4bc09 |
+| port skew | at most 0.5 ns in func, 1.2 ns in shift | 0.277 ns, the sign-off's figure (mode shift, slow corner, clk_core); 0.215 ns in func at the slow corner | r13, fb4bc09 |
+| data transitions | 1.1 ns (SDC, both modes), SRAM inputs 0.595 ns | 0 pins over; worst 0.902 ns on a logic pin; every SRAM input under 0.5 ns at the slow corner, worst 0.367 ns on CAP1 `A_MEN` | r13, fb4bc09, `scripts/sram_inputs.tcl` |
+| SRAM clock lead | inside the window that the SRAM paths allow (`doc/plan.rst`) | 0.629 to 0.777 ns slow (window 0.551 to 4.341), 0.439 to 0.535 typical, 0.331 to 0.399 fast | r13, fb4bc09, `scripts/sram_lead.tcl` |
+| SRAM read flip-flops | beside their `A_DOUT` pins | longest `A_DOUT` net 69 to 86 um; no ECO buffer at an SRAM output | r13, fb4bc09, `scripts/sram_nets.tcl` |
+| scan shift, both clocks | 40 ns | met in mode `shift` at every corner (+9.668 ns); shift through all 8 chains on the final netlist | r13, fb4bc09 |
+| accumulator loop of every bin | one cycle at the slow corner | all 24 met, worst +2.144 ns (bin 10, `acc_re`), extracted | r13, fb4bc09, `scripts/acc_paths.tcl` |
+| throughput | 1 sample a cycle, a word every 16 cycles | 1.0 and 16 on RTL and on the final netlist | r13, fb4bc09 |
+| latency | at most 42 cycles, fixed | 35 for each of 400 words in each of 9 workload runs: RTL, and the synthesized and final netlists from all ones and from random starts with seeds 1, 2 and 3 | r13, fb4bc09, `scripts/latency.py` |
+| placed cells | first estimate about 33,000; planned size 56,545 at `BIN_COUNT` 12, the smallest the architecture allows (`doc/plan.rst`) | 56,573 (974,180 um2 without decap and fill); synthesized netlist 47,409 | r13, fb4bc09 |
+| outline | twice as wide as tall, 53% starting utilization; die_area_um2 at most 2,332,800 | 2,160 x 1,080 um (2,332,800 um2); 53.2% at sizing (r02) | r13, fb4bc09 |
+| static IR drop | 3% per rail | 0.148% (1.78 mV), fed at the chip's TopMetal2 crossings | r13, fb4bc09 |
+| power on the workload | | 60.72 mW at the typical corner | r13, fb4bc09 |
+| DRC, LVS, antenna | clean | 0 markers (router and KLayout deck), LVS clean, 0 antenna nets | r13, fb4bc09 |
+| TopMetal2 | nothing drawn | no shape | r13, fb4bc09, `scripts/tm2_check.py` |
+| hand-off views | equal to the ones built from the final layout | LEF, Liberty and SDC equal (`rebuilt`); the SDC reads back without the sign-off tool's helper, and its port slacks are within 2 ps of the flow's SDC | r13, fb4bc09, `scripts/views/port_slacks.tcl` |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.7% and 97.9%; 30 of 30 and 18 of 20 mutants caught | r13, fb4bc09 |
 
 ## Hand-off
 
@@ -89,7 +96,7 @@ does not read. The GDS, netlists and SPEF are built, never committed.
 | `tests/` | `gen_cases.py` and the cases it generates in `tests/cases/` |
 | `flow/` | ORFS configuration, constraints by mode, and our own synthesis, floorplan, SRAM strip, scan, tie, power grid, clock tree, routing and ECO stages |
 | `signoff/` | the sign-off configuration, the specification's limits, the feed points of the drop, and the open items |
-| `views/` | the committed LEF and Liberty views |
+| `views/` | the committed LEF, Liberty and SDC views |
 | `formal/` | the equivalence proofs for the surviving mutants |
 | `doc/` | the specification (`plan.rst`), interface, integration notes and design review |
 | `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
@@ -128,7 +135,7 @@ flow's SDC, both modes at every corner (`scripts/views/port_slacks.tcl`,
 table in `build/ldv_top/port_slacks.txt`). It fails if the sign-off or an
 own check fails.
 
-`make proofs` runs the mutant proofs in `formal/` (outside CI, about three
+`make proofs` runs the mutant proofs in `formal/` (outside CI, about four
 minutes); both pass.
 
 ## Status
@@ -140,7 +147,7 @@ mutants, placement, clock tree with the SRAM clock lead, routing, ECO, GDS,
 DRC, LVS, drop, gate-level runs and latency, equivalence, crossings, timing
 and electrical rules in both modes at every corner, hand-off views.
 
-What the sign-off left out, from its own notes (r12): LVS and DRC take the SRAMs as black boxes; metal density was not checked;
+What the sign-off left out, from its own notes (r13): LVS and DRC take the SRAMs as black boxes; metal density was not checked;
 the equivalence check compares with `scan_en` at 0, and 3 of 22,789
 compare points (`u_zero_cross.crossing_count[5:3]`) rest on 20,000 random
 cycles, not a proof; power leaves glitches out; the corner parasitics are
@@ -175,11 +182,12 @@ Open or left as they are, listed so they are not lost:
   the observation point (`est_strobe`) from the RTL. The mutant does show
   on `est_run_start` between reads, but nothing reads it there, so no
   testbench case can kill it.
-- The ECO routes every signal net again. Incremental routing of only the
-  nets it touches worked in a trial on the r10 database once the routed
-  wires are held aside during extraction (`runs/r12_release.rst`), but was
-  not adopted, because the decap cells and the new antenna diodes need the
-  nets around them routed again.
 - The capture SRAMs share their write word, address and enables, so those
-  registers are left to the placer and their nets run up to 681 um; the
-  SRAM input slews are within their limit (worst 0.568 of 0.595 ns).
+  registers are left to the placer and their nets run up to 681 um; every
+  SRAM input is under 0.5 ns at the slow corner (worst 0.367 ns, CAP1
+  `A_MEN`).
+- The ECO keeps the setup and hold margins of 0.15 ns that were set when
+  it routed every net again. With only touched nets routed again they
+  could be smaller; that was not measured.
+- A hold cell that the ECO places inside an SRAM halo is legalized up to
+  75 um from its spot (`hold4706` in r13); timing and slew met with it.
