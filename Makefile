@@ -3,13 +3,29 @@ SIGNOFF_CONFIG = signoff/ldv_top.toml
 PLACED = build/ldv_top/placed.odb
 JOBS ?= 8
 
-.PHONY: test function place early check cases signoff final views own-checks proofs clean
+.PHONY: test function function-eco1 eco1-source place early check cases signoff final views \
+        own-checks own-checks-eco1 eco1 views-eco1 proofs clean
 
 # The test command of CI
-test: function place early check
+test: function function-eco1 place early check
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/function
+
+# Release 1.2 sources: the frozen RTL, model, testbench and cases with the
+# patch of eco/ applied. Files whose content is unchanged keep their dates,
+# so that make does not synthesize again.
+ECO1_CONFIG = signoff/ldv_top_eco1.toml
+ECO1_SOURCE = build/eco1/source
+eco1-source:
+	rm -rf build/eco1/patched
+	mkdir -p build/eco1/patched $(ECO1_SOURCE)
+	cp -r rtl model tb tests build/eco1/patched/
+	patch -d build/eco1/patched -p1 --forward --no-backup-if-mismatch < eco/release_1.2.patch
+	rsync -r --checksum --delete build/eco1/patched/ $(ECO1_SOURCE)/
+
+function-eco1: eco1-source
+	signoff run $(ECO1_CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/function_eco1
 
 place:
 	$(MAKE) -C flow place NUM_CORES=$(JOBS)
@@ -28,13 +44,20 @@ cases:
 RESULTS = build/flow/results/ihp-sg13g2/ldv_top/eco
 FINAL_NETLIST = build/ldv_top/final.v
 
-# The sign-off run writes its figures to runs/signoff.csv (--record). The
-# own checks run whatever the sign-off run gives, and the target fails
-# if either does.
-signoff: final views
+# Both releases are signed off, side by side, and each run writes its
+# figures to runs/signoff.csv (--record). The own checks run whatever the
+# sign-off runs give, and the target fails if any of them does.
+signoff: final views eco1 views-eco1
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --record --out build/signoff/ldv_top || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --record --out build/signoff/ldv_top > build/signoff_ldv_top.log 2>&1 & \
+	release_1_1=$$!; \
+	signoff run $(ECO1_CONFIG) -j $(JOBS) --record --out build/signoff/ldv_top_eco1 > build/signoff_ldv_top_eco1.log 2>&1 & \
+	release_1_2=$$!; \
+	wait $$release_1_1 || status=1; \
+	wait $$release_1_2 || status=1; \
+	tail -3 build/signoff_ldv_top.log build/signoff_ldv_top_eco1.log; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks-eco1 || status=1; \
 	exit $$status
 
 # The routed database and its ECO, which writes the final database and GDS
@@ -50,38 +73,63 @@ $(FINAL_NETLIST): $(RESULTS)/6_final.odb
 	mkdir -p $(dir $@)
 	ODB=$< OUT=$@ openroad -no_init -exit scripts/write_netlist.tcl
 
-own-checks: $(FINAL_NETLIST)
-	$(MAKE) -C flow check
-	scripts/scan_shift_check.sh $(FINAL_NETLIST)
-	scripts/reset_x_check.sh $(FINAL_NETLIST)
-	klayout -b -r scripts/tm2_check.py -rd gds_file=$(RESULTS)/6_final.gds
-	ODB=$(RESULTS)/6_final.odb SDC=flow/ldv_top.func.sdc TABLE=build/ldv_top/acc_paths.rst \
-	SPEF=build/signoff/ldv_top/parasitics/slow_1p08V_125C.spef \
+# Release 1.2, the functional ECO on release 1.1's final database
+ECO1_RESULTS = build/flow/results/ihp-sg13g2/ldv_top/eco1
+ECO1_NETLIST = build/ldv_top_eco1/final.v
+eco1: final eco1-source
+	$(MAKE) -C flow eco1 NUM_CORES=$(JOBS) ECO1_SOURCE=$(abspath $(ECO1_SOURCE))
+
+views-eco1: eco1
+	scripts/views/write_views.sh $(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.gds build/views_eco1
+
+$(ECO1_NETLIST): $(ECO1_RESULTS)/6_final.odb
+	mkdir -p $(dir $@)
+	ODB=$< OUT=$@ openroad -no_init -exit scripts/write_netlist.tcl
+
+# Own checks of one release's layout: the results folder, its sign-off run,
+# its views and a folder for the tables
+define own_checks
+	scripts/scan_shift_check.sh $(4)/final.v
+	scripts/reset_x_check.sh $(4)/final.v
+	klayout -b -r scripts/tm2_check.py -rd gds_file=$(1)/6_final.gds
+	ODB=$(1)/6_final.odb SDC=flow/ldv_top.func.sdc TABLE=$(4)/acc_paths.rst \
+	SPEF=$(2)/parasitics/slow_1p08V_125C.spef \
 	openroad -no_init -threads 4 -exit scripts/acc_paths.tcl
-	python3 scripts/latency.py build/signoff/ldv_top
-	ODB=$(RESULTS)/6_final.odb openroad -no_init -threads 4 -exit scripts/sram_nets.tcl
+	python3 scripts/latency.py $(2)
+	ODB=$(1)/6_final.odb openroad -no_init -threads 4 -exit scripts/sram_nets.tcl
 	for corner in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
-	    ODB=$(RESULTS)/6_final.odb SDC=flow/ldv_top.func.sdc CORNER=$${corner%%:*} \
-	    SPEF=build/signoff/ldv_top/parasitics/$${corner#*:}.spef \
+	    ODB=$(1)/6_final.odb SDC=flow/ldv_top.func.sdc CORNER=$${corner%%:*} \
+	    SPEF=$(2)/parasitics/$${corner#*:}.spef \
 	    openroad -no_init -threads 4 -exit scripts/sram_lead.tcl || exit 1; \
 	done
-	ODB=$(RESULTS)/6_final.odb SPEF=build/signoff/ldv_top/parasitics/slow_1p08V_125C.spef \
+	ODB=$(1)/6_final.odb SPEF=$(2)/parasitics/slow_1p08V_125C.spef \
 	openroad -no_init -threads 2 -exit scripts/sram_inputs.tcl
-	rm -f build/ldv_top/port_slacks.txt
+	rm -f $(4)/port_slacks.txt
 	for mode in func shift; do \
 	    for corner in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
-	        ODB=$(RESULTS)/6_final.odb CORNER=$${corner%%:*} MODE=$$mode \
-	        SPEF=build/signoff/ldv_top/parasitics/$${corner#*:}.spef \
-	        SDCS="view=build/views/ldv_top.$$mode.sdc flow=flow/ldv_top.$$mode.sdc" \
-	        openroad -no_init -threads 2 -exit scripts/views/port_slacks.tcl >> build/ldv_top/port_slacks.txt \
-	            || { cat build/ldv_top/port_slacks.txt; exit 1; }; \
+	        ODB=$(1)/6_final.odb CORNER=$${corner%%:*} MODE=$$mode \
+	        SPEF=$(2)/parasitics/$${corner#*:}.spef \
+	        SDCS="view=$(3)/ldv_top.$$mode.sdc flow=flow/ldv_top.$$mode.sdc" \
+	        openroad -no_init -threads 2 -exit scripts/views/port_slacks.tcl >> $(4)/port_slacks.txt \
+	            || { cat $(4)/port_slacks.txt; exit 1; }; \
 	    done; \
 	done
-	cat build/ldv_top/port_slacks.txt
+	cat $(4)/port_slacks.txt
+endef
+
+own-checks: $(FINAL_NETLIST)
+	$(MAKE) -C flow check
+	$(call own_checks,$(RESULTS),build/signoff/ldv_top,build/views,build/ldv_top)
+
+# The frozen exceptions in signoff/ must be those of the ECO just built.
+own-checks-eco1: $(ECO1_NETLIST)
+	python3 scripts/frozen_except.py $(ECO1_RESULTS)/5_0_swept.txt build/ldv_top_eco1/frozen.toml
+	cmp build/ldv_top_eco1/frozen.toml signoff/ldv_top_eco1.frozen.toml
+	$(call own_checks,$(ECO1_RESULTS),build/signoff/ldv_top_eco1,build/views_eco1,build/ldv_top_eco1)
 
 # Equivalence proofs for the surviving mutants (smtbmc with z3), outside CI
 proofs:
 	formal/run.sh $(abspath build/formal)
 
 clean:
-	rm -rf build/flow build/ldv_top build/signoff build/formal
+	rm -rf build/flow build/ldv_top build/ldv_top_eco1 build/eco1 build/signoff build/formal

@@ -84,6 +84,12 @@ address        name                 type  contents
 ``0x015``      ``CAPTURE_POINTER``  ro    9:0 next capture word to be written
 ``0x016``      ``LOG_POINTER``      ro    7:0 next log record to be written
 ``0x017``      ``IDENT``            ro    7:0 ``BIN_COUNT``, 31:8 ``0x4C4456``
+``0x018``      ``MEASURED_COUNT``   ro    15:0 words with the measured flag (bit 21)
+                                          since the last run start (release 1.2)
+``0x019``      ``PREDICTED_COUNT``  ro    15:0 words with the predicted flag (bit 22)
+                                          since the last run start (release 1.2)
+``0x01A``      ``DROPOUT_COUNT``    ro    15:0 words with the dropout flag (bit 23)
+                                          since the last run start (release 1.2)
 ``0x400`` to   capture words        ro    capture word ``address - 0x400``
 ``0x7FF``
 ``0x800`` to   log records          ro    record ``(address - 0x800) >> 2``,
@@ -96,6 +102,38 @@ Reset values are 0, but for ``OPEN_THRESHOLD`` 2048, ``CLOSE_THRESHOLD``
 Settings are snapshotted at the start of every block (``plan.rst``), so a
 write is used from the first block that starts after the core performs it.
 A read of a setting returns the value last written.
+
+Word counters
+-------------
+
+Release 1.2 adds ``MEASURED_COUNT``, ``PREDICTED_COUNT`` and
+``DROPOUT_COUNT``. Release 1.1 reads 0 at these addresses.
+
+* Each counts the words presented on ``vel_word`` with ``vel_valid`` whose
+  flag bit (21, 22 or 23) is set, at the ``clk_core`` edge that presents
+  the word.
+* A count stops at 65,535 and holds there until it is cleared.
+* A core reset clears all three, like every register of the core.
+* A run start clears them: at the edge that presents the first word of a
+  run, each count becomes that word's flag bit, so the first word of the
+  new run is counted and no word of the run before is. A ``FIRST_BIN``
+  restart does not clear them.
+* Bits 31:16 read 0. Writes are ignored.
+
+Since every block of a run gives one word, the three counts add up to
+the words of the run for as long as none has stopped at 65,535.
+
+Read meeting an increment
+    A read takes the count as it stands before the edge at which the core
+    performs the access. If that edge also presents a word, the read
+    returns the count without that word, and the next read includes it.
+
+Read during a core reset
+    No access is performed while the core reset acts (Resets, below). A
+    read that is pending when the reset ends is performed then, once, and
+    returns 0 from each counter, since the reset cleared them and no word
+    can be presented before the next run's first block has passed the
+    pipeline.
 
 Requests that meet
 ------------------

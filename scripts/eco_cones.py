@@ -1,0 +1,140 @@
+#!/usr/bin/env python3
+"""Fan-in cones of the registers that a patched netlist changes, as a Tcl patch for the ECO."""
+
+import argparse
+import json
+import re
+import sys
+
+SEQUENTIAL = re.compile(r"^(sg13g2_(s?dfr|s?df|dll|dlh|slgcp|lgcp|sdl)|RM_)")
+CLOCK_PINS = {"CLK", "GATE_N"}
+
+
+class Netlist:
+    def __init__(self, path, top):
+        with open(path) as handle:
+            module = json.load(handle)["modules"][top]
+        self.cells = module["cells"]
+        self.drivers = {}
+        for name, port in module["ports"].items():
+            if port["direction"] == "input":
+                for index, bit in enumerate(port["bits"]):
+                    width = len(port["bits"])
+                    label = name if width == 1 else f"{name}[{index}]"
+                    self.drivers[bit] = ("port", label, "")
+        for name, cell in self.cells.items():
+            for pin, direction in cell["port_directions"].items():
+                if direction == "output":
+                    bits = cell["connections"][pin]
+                    for index, bit in enumerate(bits):
+                        label = pin if len(bits) == 1 else f"{pin}[{index}]"
+                        self.drivers[bit] = ("cell", name, label)
+
+    def sequential(self, name):
+        return bool(SEQUENTIAL.match(self.cells[name]["type"]))
+
+    def inputs(self, name):
+        cell = self.cells[name]
+        for pin in sorted(cell["connections"]):
+            if cell["port_directions"][pin] == "input":
+                bits = cell["connections"][pin]
+                for index, bit in enumerate(bits):
+                    yield (pin if len(bits) == 1 else f"{pin}[{index}]"), bit
+
+    def source(self, bit):
+        if isinstance(bit, str):
+            return ("const", bit, "")
+        if bit not in self.drivers:
+            sys.exit(f"eco_cones.py: bit {bit} has no driver")
+        return self.drivers[bit]
+
+
+def tcl_name(name):
+    return "{" + name + "}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--start", required=True, help="netlist of the frozen design (Yosys JSON)")
+    parser.add_argument("--patched", required=True, help="netlist of the patched RTL (Yosys JSON)")
+    parser.add_argument("--top", default="ldv_top")
+    parser.add_argument("--changed", required=True,
+                        help="file of registers whose next state the patch changes (regular expressions)")
+    parser.add_argument("--out", required=True, help="Tcl patch")
+    args = parser.parse_args()
+    with open(args.changed) as handle:
+        patterns = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+
+    start = Netlist(args.start, args.top)
+    patched = Netlist(args.patched, args.top)
+
+    # registers that are new, gone or changed
+    start_registers = {name for name in start.cells if start.sequential(name)}
+    patched_registers = {name for name in patched.cells if patched.sequential(name)}
+    gone = sorted(start_registers - patched_registers)
+    if gone:
+        sys.exit("eco_cones.py: registers gone from the patched netlist: " + " ".join(gone[:20]))
+    new = sorted(patched_registers - start_registers)
+    changed = sorted(name for name in start_registers & patched_registers
+                     if any(re.fullmatch(pattern, name) for pattern in patterns))
+    for pattern in patterns:
+        if not any(re.fullmatch(pattern, name) for name in changed):
+            sys.exit(f"eco_cones.py: no register matches {pattern}")
+    for name in changed:
+        if start.cells[name]["type"] != patched.cells[name]["type"]:
+            sys.exit(f"eco_cones.py: {name} changed its cell")
+
+    # the cones, copied from the patched netlist
+    copied = {}
+    nets = {}
+    order = []
+
+    def net_of(bit):
+        kind, name, pin = patched.source(bit)
+        if kind == "const":
+            return f"const {bit}"
+        if kind == "port":
+            return f"port {tcl_name(name)}"
+        if patched.sequential(name):
+            if name in new:
+                return f"new {tcl_name(name + '/' + pin)}"
+            return f"leaf {tcl_name(name)} {pin}"
+        visit(name)
+        return f"new {tcl_name(copied[name] + '/' + pin)}"
+
+    def visit(name):
+        if name in copied:
+            return
+        copied[name] = f"eco1_cone_{len(copied)}"
+        connections = [(pin, net_of(bit)) for pin, bit in patched.inputs(name)]
+        order.append((copied[name], patched.cells[name]["type"], connections))
+
+    targets = []
+    for name in new + changed:
+        connections = [(pin, net_of(bit)) for pin, bit in patched.inputs(name)]
+        outputs = [pin for pin, direction in patched.cells[name]["port_directions"].items()
+                   if direction == "output" and patched.cells[name]["connections"][pin]]
+        targets.append((name, patched.cells[name]["type"], connections, outputs))
+
+    with open(args.out, "w") as out:
+        out.write(f"# Generated by scripts/eco_cones.py from {args.patched}; do not edit.\n")
+        out.write(f"# {len(new)} new registers, {len(changed)} changed, {len(order)} cone cells\n")
+        for name in new:
+            out.write(f"eco_register new {tcl_name(name)} {patched.cells[name]['type']}\n")
+        for name in changed:
+            out.write(f"eco_register changed {tcl_name(name)} {patched.cells[name]['type']}\n")
+        for name, master, connections in order:
+            out.write(f"eco_cell {name} {master}\n")
+        for name, master, connections in order:
+            for pin, net in connections:
+                out.write(f"eco_connect {name} {pin} {net}\n")
+        for name, master, connections, outputs in targets:
+            for pin, net in connections:
+                out.write(f"eco_connect {tcl_name(name)} {pin} {net}\n")
+    print(f"eco_cones.py: {len(new)} new registers, {len(changed)} changed, {len(order)} cone cells")
+    for name in changed:
+        print(f"  changed {name}")
+
+
+if __name__ == "__main__":
+    main()
