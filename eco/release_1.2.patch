@@ -101,7 +101,7 @@ diff -ruN a/rtl/ldv_output.v b/rtl/ldv_output.v
  );
  
      reg [31:0] transport_first;
-@@ -117,6 +123,50 @@
+@@ -117,6 +123,69 @@
          end
      end
  
@@ -122,15 +122,34 @@ diff -ruN a/rtl/ldv_output.v b/rtl/ldv_output.v
 +        .gated_clk  (count_clk)
 +    );
 +
++    // A count changes only at a word, and words are 16 cycles apart, so
++    // whether its low byte and its whole value are all ones is registered
++    // from the count and is up to date at the next word. The carry then
++    // runs through eight bits only.
++    reg [2:0] low_full;
++    reg [2:0] all_full;
++
++    always @(posedge clk) begin
++        if (rst) begin
++            low_full <= 3'd0;
++            all_full <= 3'd0;
++        end else begin
++            low_full <= {&stat_dropout_count[7:0], &stat_predicted_count[7:0], &stat_measured_count[7:0]};
++            all_full <= {&stat_dropout_count, &stat_predicted_count, &stat_measured_count};
++        end
++    end
++
 +    function [15:0] counted;
 +        input [15:0] count;
++        input        low_carry;
++        input        full;
 +        input        flag;
 +        input        restart;
 +        begin
 +            if (restart) begin
 +                counted = {15'd0, flag};
-+            end else if (flag & (count != 16'hFFFF)) begin
-+                counted = count + 16'd1;
++            end else if (flag & ~full) begin
++                counted = {count[15:8] + {7'd0, low_carry}, count[7:0] + 8'd1};
 +            end else begin
 +                counted = count;
 +            end
@@ -143,9 +162,9 @@ diff -ruN a/rtl/ldv_output.v b/rtl/ldv_output.v
 +            stat_predicted_count <= 16'd0;
 +            stat_dropout_count   <= 16'd0;
 +        end else begin
-+            stat_measured_count  <= counted(stat_measured_count, word_flags[0], word_run_start);
-+            stat_predicted_count <= counted(stat_predicted_count, word_flags[1], word_run_start);
-+            stat_dropout_count   <= counted(stat_dropout_count, word_flags[2], word_run_start);
++            stat_measured_count  <= counted(stat_measured_count, low_full[0], all_full[0], word_flags[0], word_run_start);
++            stat_predicted_count <= counted(stat_predicted_count, low_full[1], all_full[1], word_flags[1], word_run_start);
++            stat_dropout_count   <= counted(stat_dropout_count, low_full[2], all_full[2], word_flags[2], word_run_start);
 +        end
 +    end
 +

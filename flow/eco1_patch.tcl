@@ -69,6 +69,7 @@ set new_registers {}
 set changed_registers [dict create]
 set new_nets [dict create]
 set net_index 0
+set register_clock_sinks {}
 
 proc eco_register {kind name cell} {
     global block scan_twin new_cells new_registers changed_registers
@@ -132,7 +133,13 @@ proc eco_connect {name pin kind args} {
         }
         port {
             set port_name [lindex $args 0]
-            if {$port_name eq "clk_core"} {
+            if {$port_name eq "clk_core" && [$term getMTerm] ne "NULL"
+                    && ![string match *gcp* [[[$term getInst] getMaster] getName]]} {
+                # a flop on the ungated clock joins a register leaf once placed
+                global register_clock_sinks
+                lappend register_clock_sinks $term
+                return
+            } elseif {$port_name eq "clk_core"} {
                 # the counters' gate sits where the presenting register's gate does
                 set net [[[$block findInst u_output.u_gate_present.u_gate] findITerm CLK] getNet]
             } elseif {$port_name eq "scan_en"} {
@@ -400,6 +407,36 @@ foreach inst $new_cells {
     }
 }
 puts "ECO1: $moved_loads new loads moved onto buffered copies of their leaf"
+
+# Flops on the ungated clock
+# Each joins the nearest leaf of the register tree (clknet_*_clk_core_regs)
+# that still has room under the fanout limit.
+set register_leaves {}
+foreach net [$block getNets] {
+    if {[string match clknet_*_clk_core_regs [$net getName]]} {
+        lappend register_leaves $net
+    }
+}
+foreach term $register_clock_sinks {
+    lassign [location [$term getInst]] x y
+    set best ""
+    foreach net $register_leaves {
+        if {[sinks $net] >= $max_fanout} {
+            continue
+        }
+        lassign [driver_location $net] nx ny
+        set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $net]
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 979 "eco1_patch.tcl: no register clock leaf has room"
+    }
+    $term connect [lindex $best 1]
+    puts [format "ECO1: %s on %s, %.1f um from its buffer" [[$term getInst] getName] [[lindex $best 1] getName] \
+        [ord::dbu_to_microns [lindex $best 0]]]
+}
 
 # Clock of the new registers
 # The counters' gate drives a root and leaf buffers as the tree builder

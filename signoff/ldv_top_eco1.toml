@@ -81,3 +81,20 @@ built = "build/views_eco1/ldv_top.*.sdc"
 start = "build/flow/results/ihp-sg13g2/ldv_top/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the word counters go in as a functional ECO on the signed-off release 1.1 layout"
+
+# Targets of the ECO, derived in runs/r14_release.rst: the cones and new
+# registers of the patched netlist (673 cells) with their clock buffers,
+# ties and buffers, the timing repairs and the diodes stay under 1,000
+# cells; no start cell moves; and no more than 2,500 nets are routed
+# again, about three times the nets that the patch itself touches.
+[[goal]]
+figure = "cells_added"
+max = 1000
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2500
