@@ -10,6 +10,44 @@ the capture SRAMs (CAP0 to CAP3) at the west end and the log SRAMs (LOG0,
 LOG1) at the east end. What each port does is specified in
 ``interface.rst``.
 
+Release 1.2
+-----------
+
+Release 1.2 adds three read-only word counters to the register map and
+is otherwise release 1.1. It was made as a functional ECO on the release
+1.1 layout (run r14). The outline, the pins with their order and shapes,
+and every cell of release 1.1 that the change does not remove stay where
+they were, and the sign-off compares them with the release 1.1 database.
+The ECO does not touch the power grid. For the chip it changes:
+
+===================  ============================================  ============================================
+item                 release 1.1 (r13)                             release 1.2 (r14)
+===================  ============================================  ============================================
+register map         ``0x018`` to ``0x01A`` unmapped, read 0       ``MEASURED_COUNT``, ``PREDICTED_COUNT``,
+                                                                   ``DROPOUT_COUNT`` (``interface.rst``)
+scan chain 2         1,011 flip-flops                              1,065 flip-flops (the 54 new ones)
+full scan load       1,011 shift cycles                            1,065 shift cycles
+flip-flops           7,138                                         7,192
+hand-off views       ``views/``                                    ``views/release_1.2/``
+===================  ============================================  ============================================
+
+The other seven chains keep their lengths. The port timing moved by at
+most 0.05 ns. Worst port slacks through each release's hand-off SDC, mode
+``func``, in ns:
+
+======  =======================  =======================  =======================  =======================
+corner  input setup              input hold               output setup             output hold
+======  =======================  =======================  =======================  =======================
+slow    1.925 to 1.919           0.474 to 0.516           1.986 to 1.988           0.457 to 0.483
+typ     2.747 to 2.742           0.263 to 0.302           2.512 to 2.515           0.266 to 0.282
+fast    3.197 to 3.193           0.147 to 0.162           2.782 to 2.785           0.164 to 0.174
+======  =======================  =======================  =======================  =======================
+
+The LEF view is the same file in both releases.
+
+The rest of this document describes release 1.1, and its figures come
+from run r13 unless the text says otherwise.
+
 Every figure below comes from the release run r13 (release 1.1): its
 final database (``build/flow/results/ihp-sg13g2/ldv_top/eco/6_final.odb``),
 the views that ``make views`` built from it, and its sign-off run, unless

@@ -630,3 +630,12 @@ decap cells                   near clock drivers, bank   31,767                 
 nets routed again by the ECO  only what it touched       15,205 (all destroyed)   562
 static drop                   3% a rail                  0.158% (1.89 mV)         0.148% (1.78 mV)
 ============================  =========================  =======================  ==========================
+
+Release 1.2 (run r14) adds the word counters of ``interface.rst`` as a
+functional ECO on release 1.1's final database, with the RTL change as a
+patch in ``eco/``. Each counter registers whether its low byte and its
+whole value are all ones. A count changes only at a word, and words are 16
+cycles apart, so the carry runs through eight bits, and the counter paths
+meet 7.142 ns where the 16-bit chain missed by 0.33 ns. The ECO added 845
+cells, moved none, and routed 2,195 nets again. Setup at the slow corner
+is +0.184 ns and hold +0.115 ns (``runs/r14_release.rst``).

@@ -149,3 +149,13 @@ SRAMs, in um2.
      - 0 (router and KLayout deck)
      - 56,573
      - 1,358,495
+   * - r14_release
+     - 0c86a90 (ECO built from the scripts of 036ce83, inputs unchanged after)
+     - release 1.2: functional ECO on r13's final database (845 cells added, 0 moved, 2,195 nets routed again); views of release 1.2; ``make signoff`` with both configurations side by side; SIGNOFF PASS for release 1.2 (31 passed, frozen and goals included) and release 1.1 (30 passed); own checks of both passed; ``--release`` run on release 1.2 (32 passed)
+     - +0.184 (sign-off, extracted)
+     - 0.0
+     - +0.115 (fast corner, mode shift)
+     - not run (incremental routing)
+     - 0 (router and KLayout deck)
+     - 57,118
+     - 1,367,215

@@ -15,3 +15,19 @@ ldv_top,setup_slack_ns,0.567003
 ldv_top,synth_cells,47409
 ldv_top,timed_endpoints,36744
 ldv_top,wire_length_um,2.22081e+06
+ldv_top_eco1,bench_cycles_per_word,16
+ldv_top_eco1,bench_latency_cycles,35
+ldv_top_eco1,bench_samples_per_cycle,1
+ldv_top_eco1,cell_area_um2,982900
+ldv_top_eco1,core_area_um2,2.26481e+06
+ldv_top_eco1,die_area_um2,2.3328e+06
+ldv_top_eco1,excepted_endpoints,15322
+ldv_top_eco1,exceptions,13
+ldv_top_eco1,hold_slack_ns,0.11511
+ldv_top_eco1,max_delays_ns,47.142
+ldv_top_eco1,period_ns,7.142
+ldv_top_eco1,power_mw,59.2887
+ldv_top_eco1,setup_slack_ns,0.184055
+ldv_top_eco1,synth_cells,47740
+ldv_top_eco1,timed_endpoints,37017
+ldv_top_eco1,wire_length_um,2.32512e+06

@@ -86,7 +86,7 @@ reason = "the word counters go in as a functional ECO on the signed-off release 
 # registers of the patched netlist (673 cells) with their clock buffers,
 # ties and buffers, the timing repairs and the diodes stay under 1,000
 # cells; no start cell moves; and no more than 2,500 nets are routed
-# again, about three times the nets that the patch itself touches.
+# again, the 1,439 that the patch touches and the router's neighbours.
 [[goal]]
 figure = "cells_added"
 max = 1000

@@ -10,35 +10,67 @@ carries a predicted velocity across dropouts, captures the raw samples of
 validated bursts in four SRAMs and logs every estimate in two more, which a
 host reads through a request/acknowledge port on its own 25 MHz clock.
 
-![routed layout](runs/r13_final.png)
+![routed layout](runs/r14_final.png)
 
-The picture is the routed layout of run r13, 2,160 x 1,080 um, with the
-registers coloured by unit (bank red, capture blue, window green, peak
-orange, interpolation yellow, velocity purple, log cyan, registers pink),
-the six SRAMs dark, and the ECO's 162 new cells in black.
+The picture is the routed layout of release 1.2 (run r14), 2,160 x 1,080
+um, with the registers coloured by unit (bank red, capture blue, window
+green, peak orange, interpolation yellow, velocity purple, log cyan,
+registers pink), the six SRAMs dark, and the 863 cells of the release 1.2
+ECO in black.
 
-**Release 1.1 is signed off.** Run r13 is `make signoff` from a fresh clone
-with the lock beside it. It ends in `SIGNOFF PASS ldv_top: 30 passed; not
-applicable: frozen, levels, faults, record`, every own check of `make
-signoff` passed on the same layout, and `signoff run signoff/ldv_top.toml
---release` on the same build ended in `SIGNOFF PASS ldv_top: 31 passed`,
-with its record matching `runs/signoff.csv` (18 of 18). `signoff/pending`
-is empty. Release 1.1 stands at commit fb4bc09, where the flow, the ECO,
-the sign-off configuration and the committed views of r13 all stood. Later
-commits change only documents, run records and `runs/signoff.csv`. Release
-1.1 routes the layout once: the decap cells go in before detailed routing,
-and the ECO routes again only the nets that its repairs touched (562 of
-56,386). The hand-off SDC is plain SDC with numbers.
+**Release 1.2 is signed off.** It adds three read-only word counters,
+`MEASURED_COUNT`, `PREDICTED_COUNT` and `DROPOUT_COUNT` at `0x018` to
+`0x01A` (`doc/interface.rst`), as a functional ECO on release 1.1's final
+database: the RTL, model and testbench change is the patch
+`eco/release_1.2.patch`, which `make` applies to a copy, and `make eco1`
+copies the changed registers' fan-in cones from the patched netlist into
+the release 1.1 layout, with no release 1.1 cell moved. Run r14 is `make signoff` on a clone of
+0c86a90 whose `build/` held r13's release 1.1 stages and the ECO's
+results (`runs/r14_release.rst` says how). It ended in `SIGNOFF PASS
+ldv_top_eco1: 31 passed; not applicable: levels, faults, record` and
+`SIGNOFF PASS ldv_top: 30 passed; not applicable: frozen, levels, faults,
+record`, and every own check passed on both layouts. `signoff run
+signoff/ldv_top_eco1.toml --release` on the same build ended in `SIGNOFF
+PASS ldv_top_eco1: 32 passed; not applicable: levels, faults`, with its
+record matching `runs/signoff.csv` (18 of 18). `signoff/pending` is empty.
+Release 1.2 stands at commit 0c86a90, where the flow, the ECO, both
+sign-off configurations and the committed views of r14 stood.
 
 | release | commit | run | record |
 |---|---|---|---|
+| 1.2 | 0c86a90 | r14 | `runs/r14_release.rst` |
 | 1.1 | fb4bc09 | r13 | `runs/r13_release.rst` |
 | 1.0 | d39c89b | r12 | `runs/r12_release.rst` |
 
-## Targets and results
+Release 1.1 routes the layout once: the decap cells go in before detailed
+routing, and its ECO routes again only the nets that its repairs touched
+(562 of 56,386). Its sign-off (`signoff/ldv_top.toml`) passes on the same
+build as release 1.2's.
 
-Figures are from run r13 (`runs/r13_release.rst`, `runs/signoff.csv`),
-measured on the extracted layout, at commit fb4bc09. The SRAM
+## Release 1.2
+
+Figures of run r14 (`runs/r14_release.rst`), on the extracted layout,
+where they differ from release 1.1's below. The ECO's own targets stand in
+`signoff/ldv_top_eco1.toml`.
+
+| target | specification or ECO target | measured | run |
+|---|---|---|---|
+| clk_core setup, slow corner | 7.142 ns, 0.21 ns uncertainty, 5% derate | +0.184 ns (`u_reset_sync_core.stage2` to the log record gate) | r14 |
+| hold, every corner | 0.05 ns uncertainty | +0.115 ns (fast, mode shift) | r14 |
+| port skew | at most 0.5 ns in func, 1.2 ns in shift | 0.279 ns | r14 |
+| cells added by the ECO | at most 1,000 | 845 (and 18 antenna diodes, which the check does not count) | r14 |
+| start cells moved | 0 | 0; 315 dead gates of the old read multiplexer removed | r14 |
+| nets routed again | at most 2,500 | 2,195 | r14 |
+| placed cells | | 57,118 (982,900 um2 without decap and fill); synthesized netlist 47,740 | r14 |
+| static IR drop | 3% per rail | 0.143% (1.72 mV) | r14 |
+| power on the workload | | 59.29 mW at the typical corner | r14 |
+| scan | | chain 2 holds the 54 new flip-flops, 1,065 long; a full load takes 1,065 shift cycles | r14 |
+| coverage, mutants (patched RTL) | 90% lines and branches; 85% and 70% of mutants | 98.8% and 98.0% by the main bench; 29 of 30 (30 with the saturation bench) and 18 of 20 | r14 |
+
+## Release 1.1: targets and results
+
+Figures are from run r13 (`runs/r13_release.rst`), measured on the
+extracted layout, at commit fb4bc09. The SRAM
 timing rests on the kit's Liberty views, which exist for all three corners.
 
 | target | specification | measured | run |
@@ -69,6 +101,7 @@ timing rests on the kit's Liberty views, which exist for all three corners.
 | view | file | built by |
 |---|---|---|
 | GDS, with the SRAM layouts merged | `build/views/ldv_top.gds` | `make views` |
+| release 1.2: LEF, Liberty and SDC of the ECO's layout | `views/release_1.2/` (committed), the rest in `build/views_eco1/` | `make views-eco1` |
 | LEF abstract | `views/ldv_top.lef` (committed) | `make views` |
 | Liberty timing models, mode `func` | `views/ldv_top_{slow,typ,fast}.lib` (committed) | `make views` |
 | netlist for simulation, and with supplies for LVS | `build/views/ldv_top.v`, `ldv_top.pg.v` | `make views` |
@@ -97,6 +130,7 @@ does not read. The GDS, netlists and SPEF are built, never committed.
 | `flow/` | ORFS configuration, constraints by mode, and our own synthesis, floorplan, SRAM strip, scan, tie, power grid, clock tree, routing and ECO stages |
 | `signoff/` | the sign-off configuration, the specification's limits, the feed points of the drop, and the open items |
 | `views/` | the committed LEF, Liberty and SDC views |
+| `eco/` | release 1.2: the patch of the RTL, model, testbench and cases, its design file, and the registers whose next state it changes |
 | `formal/` | the equivalence proofs for the surviving mutants |
 | `doc/` | the specification (`plan.rst`), interface, integration notes and design review |
 | `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
@@ -116,14 +150,19 @@ The CI test command is
     make test
 
 It runs `signoff run signoff/ldv_top.toml --only lock,design,bench,mutants,coverage`,
-the flow through detailed placement, `signoff run --early` on the placed
+the same for release 1.2 (`signoff/ldv_top_eco1.toml`, the patched
+testbench on the patched RTL, with the saturation bench as an extra
+bench), the flow through detailed placement, `signoff run --early` on the placed
 database, and `make -C flow check`, which holds the placed design and the
 flow settings to the floorplan and scan targets.
 
-`make signoff` builds every stage to GDS, the ECO included, builds the
-views, runs the whole sign-off (`--record`, which writes
-`runs/signoff.csv`) and then the project's own checks, whatever the
-sign-off gives: the floorplan check, the scan shift through all eight
+`make signoff` builds every stage to GDS, the ECO included, then release
+1.2's ECO on that database (`make eco1`), builds the views of both, runs
+the whole sign-off of both configurations side by side (`--record`, which
+writes `runs/signoff.csv`) and then the project's own checks on each
+layout, whatever the sign-off gives. On release 1.2 they also hold the
+frozen exceptions in `signoff/ldv_top_eco1.frozen.toml` to the ECO's list
+of removed cells. The own checks are: the floorplan check, the scan shift through all eight
 chains on the final netlist, the four-state reset check on the final
 netlist, the TopMetal2 check on the GDS, the accumulator loop of every bin
 (table in `build/ldv_top/acc_paths.rst`), the latency of every workload
@@ -146,15 +185,33 @@ with a run report as the reason (cb615fa, runs r06 and r08; see
 mutants, placement, clock tree with the SRAM clock lead, routing, ECO, GDS,
 DRC, LVS, drop, gate-level runs and latency, equivalence, crossings, timing
 and electrical rules in both modes at every corner, hand-off views.
+Release 1.2 leaves the frozen RTL as it is: its RTL change is the patch in
+`eco/`, applied to a copy.
 
-What the sign-off left out, from its own notes (r13): LVS and DRC take the SRAMs as black boxes; metal density was not checked;
+What the sign-off left out, from its own notes (r13, and the same in r14 for
+release 1.2): LVS and DRC take the SRAMs as black boxes; metal density was not checked;
 the equivalence check compares with `scan_en` at 0, and 3 of 22,789
-compare points (`u_zero_cross.crossing_count[5:3]`) rest on 20,000 random
-cycles, not a proof; power leaves glitches out; the corner parasitics are
+compare points (22,951 in release 1.2; `u_zero_cross.crossing_count[5:3]`)
+rest on 20,000 random cycles, not a proof; power leaves glitches out; the corner parasitics are
 the nominal extraction scaled by 1.12 and 0.88. The decap capacitance in
 `doc/integration.rst` (about 1.0 nF) is an estimate.
 
 Open or left as they are, listed so they are not lost:
+
+- Release 1.2: `repair_antennas` crashes (signal 11 in
+  `RepairAntennas::setDiodeLoc`) on the ECO's layout, also in a fresh
+  session, so the release 1.2 ECO places its own diodes
+  (`flow/eco1_antennas.tcl`) and runs the timing ECO with
+  `MAX_REPAIR_ANTENNAS_ITER_DRT = 0`.
+- Release 1.2: the new cones take the core reset from its buffer tree,
+  which took 0.38 ns from the worst path (`u_reset_sync_core.stage2` to
+  the log record gate, +0.567 to +0.184 ns); a reset buffer of their own
+  was not tried. The new flops were legalized up to 246 um from their mean
+  spot, since only runs of decap and filler sites are free.
+- Release 1.2: mutant 0 (address bit 4 of the `WORD_COUNT` compare) is
+  caught only by the saturation bench, which does not count at a release;
+  the proofs of mutants 91 and 100 were not run again on the patched RTL.
+  The saturation at 65,535 is tested on the RTL only.
 
 - Mutant 91 (the host port clears its held request words on the same
   `clk_reg` edge as the request level, instead of a cycle later) survives
