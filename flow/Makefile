@@ -124,3 +124,31 @@ $(ECO1_RESULTS)/6_final.odb: $(ECO1_INPUTS)
 	BEFORE=$(ECO1_RESULTS)/5_0_start.odb AFTER=$(ECO1_RESULTS)/6_final.odb \
 	    openroad -python -exit $(ROOT)/scripts/wire_diff.py | tee $(ECO1_LOGS)/5_6_eco_wires.log
 	grep -q "^WIRES: nets routed again" $(ECO1_LOGS)/5_6_eco_wires.log
+
+# The 175 MHz grade (release 2.0): release 1.2's RTL through every stage as
+# variant g175 with its own configuration, then a timing ECO as eco175.
+GRADE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config_175.mk \
+             WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=g175 RTL_DIR=$(ECO1_SOURCE)/rtl
+GRADE_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/ldv_top/g175
+GRADE_PLACED ?= $(ROOT)/build/ldv_top_175/placed.odb
+
+.PHONY: synth-175 place-175 placed-timing-175 cts-175 route-175
+synth-175:
+	TMPDIR=/tmp $(GRADE_ORFS) synth
+
+place-175: synth-175
+	$(GRADE_ORFS) floorplan
+	$(GRADE_ORFS) $(GRADE_RESULTS)/3_3_place_gp.odb
+	mkdir -p $(dir $(GRADE_PLACED))
+	cp $(GRADE_RESULTS)/3_3_place_gp.odb $(GRADE_PLACED)
+
+# Placed timing before the tree: ideal clocks, estimated wires, slow corner
+placed-timing-175: place-175
+	$(GRADE_ORFS) place
+	$(GRADE_ORFS) RUN_SCRIPT=$(ROOT)/flow/placed_timing.tcl RUN_LOG_NAME_STEM=3_7_placed_timing run
+
+cts-175: placed-timing-175
+	$(GRADE_ORFS) cts
+
+route-175: cts-175
+	$(GRADE_ORFS) route

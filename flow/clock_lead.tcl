@@ -5,8 +5,15 @@ set stage [expr {[info exists ::env(LEAD_STAGE)] ? $::env(LEAD_STAGE) : "4_cts"}
 load_design $stage.odb $stage.sdc
 set block [ord::get_db_block]
 
+proc ldv_flow_sdc {} {
+    if {[info exists ::env(LDV_FLOW_SDC)]} {
+        return $::env(LDV_FLOW_SDC)
+    }
+    return [file join $::env(LDV_FLOW_DIR) ldv_top.flow.sdc]
+}
+
 set ::clock_tree_built 1
-read_sdc [file join $::env(LDV_FLOW_DIR) ldv_top.flow.sdc]
+read_sdc [ldv_flow_sdc]
 if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
     read_spef $::env(RESULTS_DIR)/$stage.spef
 } else {

@@ -2,6 +2,14 @@
 
 set block [ord::get_db_block]
 
+# A grade's flow names its own constraints.
+proc ldv_flow_sdc {} {
+    if {[info exists ::env(LDV_FLOW_SDC)]} {
+        return $::env(LDV_FLOW_SDC)
+    }
+    return [file join $::env(LDV_FLOW_DIR) ldv_top.flow.sdc]
+}
+
 proc late_arrival {pin_name} {
     sta::worst_slack_cmd max
     set vertex [lindex [[get_pins $pin_name] vertices] 0]
@@ -64,7 +72,7 @@ foreach net [$block getNets] {
 # Port budgets count from the tree's mean arrival, so the constraints are
 # read again now that it exists.
 set ::clock_tree_built 1
-read_sdc [file join $::env(LDV_FLOW_DIR) ldv_top.flow.sdc]
+read_sdc [ldv_flow_sdc]
 estimate_parasitics -placement
 
 # SRAM clock branches
@@ -149,7 +157,7 @@ foreach sram [$block getInsts] {
 }
 
 # slew, capacitance and timing repair against the tree, with the branches in place
-read_sdc [file join $::env(LDV_FLOW_DIR) ldv_top.flow.sdc]
+read_sdc [ldv_flow_sdc]
 estimate_parasitics -placement
 repair_design_helper
 estimate_parasitics -placement

@@ -57,12 +57,15 @@ foreach net [$block getNets] {
 }
 
 # Residual slew on the extracted layout
-# The flow meets the SDC's 1.1 ns data transition limit on estimated wires,
-# so a net counts here from 0.95 ns. The SRAM inputs keep their own 0.595 ns
-# Liberty limit and count from 0.5 ns.
-set_max_transition 0.95 [current_design]
+# The flow meets the SDC's data transition limit (ECO_SLEW_LIMIT, 1.1 ns
+# at 140 MHz) on estimated wires, so a net counts here from ECO_SLEW_CHECK
+# (0.95 ns). The SRAM inputs keep their own 0.595 ns Liberty limit and
+# count from 0.5 ns.
+set slew_limit [expr {[info exists ::env(ECO_SLEW_LIMIT)] ? $::env(ECO_SLEW_LIMIT) : 1.1}]
+set slew_check [expr {[info exists ::env(ECO_SLEW_CHECK)] ? $::env(ECO_SLEW_CHECK) : 0.95}]
+set_max_transition $slew_check [current_design]
 sta::with_output_to_variable slew_report { report_check_types -max_slew -violators }
-set_max_transition 1.1 [current_design]
+set_max_transition $slew_limit [current_design]
 set slew_pins {}
 foreach line [split $slew_report \n] {
     if {[regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> inst_name pin_name]} {

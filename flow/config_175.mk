@@ -1,0 +1,21 @@
+# ORFS configuration of the 175 MHz grade (release 2.0): release 1.2's RTL
+# with the release flow, changed where the period asks for it.
+GRADE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+RTL_DIR ?= $(abspath $(GRADE_DIR)/../build/eco1/source/rtl)
+include $(GRADE_DIR)/config.mk
+
+export SDC_FILE = $(FLOW_DIR)/ldv_top_175.flow.sdc
+export LDV_FLOW_SDC = $(SDC_FILE)
+
+# synthesis
+export ABC_CLOCK_PERIOD_IN_PS = 5714
+
+# Pins stay where release 1.2 has them (scripts/pin_file.tcl).
+export FOOTPRINT_TCL = $(FLOW_DIR)/ldv_top_175.pins.tcl
+
+# placement
+# Timing-driven placement, the core reset as a tree of its own
+# (reset_tree.tcl), and setup repair before the clock tree.
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post_175.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/resize_post_175.tcl
