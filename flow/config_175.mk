@@ -19,3 +19,8 @@ export FOOTPRINT_TCL = $(FLOW_DIR)/ldv_top_175.pins.tcl
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post_175.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/resize_post_175.tcl
+
+# floorplan
+# Scan replacement renews the held words' flops, so the hook lifts their
+# bound around it (floorplan_post_175.tcl).
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_post_175.tcl

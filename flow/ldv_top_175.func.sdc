@@ -84,11 +84,8 @@ set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # clk_core edge after the first stage of the synchronizer has taken that
 # level, or later (formal/handshake.sby proves it). Counted from the launch
 # edge, that leaves two clk_core periods whatever the level's own path.
-# The words are named by their register outputs' nets, which scan
-# replacement keeps.
-set held_words [get_nets {request_address[*] request_write request_data[*]}]
-set_max_delay [expr {2 * $core_period}] -ignore_clock_latency \
-    -from [get_clocks clk_reg] -through $held_words -to [get_clocks clk_core]
+set held_words [get_cells {u_host_port.request_address* u_host_port.request_write* u_host_port.request_data*}]
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from $held_words -to [get_clocks clk_core]
 
 # clk_core to clk_reg: the acknowledge level enters the port's synchronizer, and
 # the held response word is read once the acknowledge has arrived, so each path
