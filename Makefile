@@ -4,10 +4,10 @@ PLACED = build/ldv_top/placed.odb
 JOBS ?= 8
 
 .PHONY: test function function-eco1 eco1-source place early check cases signoff final views \
-        own-checks own-checks-eco1 eco1 views-eco1 proofs clean
+        own-checks own-checks-eco1 eco1 views-eco1 proofs clean place-175 early-175 final-175
 
 # The test command of CI
-test: function function-eco1 place early check
+test: function function-eco1 place early place-175 early-175 check
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/function
@@ -35,6 +35,18 @@ early: place
 
 check: place
 	$(MAKE) -C flow check
+
+# The 175 MHz grade: release 1.2's sources through its own flow variant
+GRADE_CONFIG = signoff/ldv_top_175.toml
+GRADE_PLACED = build/ldv_top_175/placed.odb
+place-175: eco1-source
+	$(MAKE) -C flow place-175 NUM_CORES=$(JOBS) ECO1_SOURCE=$(abspath $(ECO1_SOURCE))
+
+early-175: place-175
+	signoff run $(GRADE_CONFIG) --early $(GRADE_PLACED) -j $(JOBS) --out build/signoff/early_175
+
+final-175: eco1-source
+	$(MAKE) -C flow final-175 NUM_CORES=$(JOBS) ECO1_SOURCE=$(abspath $(ECO1_SOURCE))
 
 # Test cases, generated from the reference model
 cases:

@@ -64,18 +64,24 @@ eco: route
 
 # The parasitics come from sessions of their own (eco_extract.tcl), before
 # the ECO and after it, so that the routed wires are never rewritten.
-$(ECO_RESULTS)/6_final.odb: $(ECO_INPUTS)
-	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_RESULTS)/
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+# Timing ECO recipe: the ORFS command with its variant, the route stage's
+# results and the ECO's results
+define timing_eco
+	mkdir -p $(3)
+	cp $(2)/5_route.odb $(2)/5_route.sdc $(3)/
+	$(1) RUN_SCRIPT=$(ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	    ECO_EXTRACT_DB=5_route.odb ECO_EXTRACT_STEM=5_4_eco_input run
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_report \
+	$(1) RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(1) do-6_report do-gds
+	$(1) RUN_SCRIPT=$(ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_report \
 	    ECO_EXTRACT_DB=6_1_fill.odb ECO_EXTRACT_STEM=5_5_eco_output ECO_EXTRACT_REPORT=1 run
-	BEFORE=$(ECO_RESULTS)/5_route.odb AFTER=$(ECO_RESULTS)/6_final.odb \
-	    openroad -python -exit $(ROOT)/scripts/wire_diff.py | tee $(WORK_HOME)/logs/ihp-sg13g2/ldv_top/$(ECO_VARIANT)/5_6_eco_wires.log
-	grep -q "^WIRES: nets routed again" $(WORK_HOME)/logs/ihp-sg13g2/ldv_top/$(ECO_VARIANT)/5_6_eco_wires.log
+	BEFORE=$(3)/5_route.odb AFTER=$(3)/6_final.odb \
+	    openroad -python -exit $(ROOT)/scripts/wire_diff.py | tee $(subst /results/,/logs/,$(3))/5_6_eco_wires.log
+	grep -q "^WIRES: nets routed again" $(subst /results/,/logs/,$(3))/5_6_eco_wires.log
+endef
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_INPUTS)
+	$(call timing_eco,$(ORFS) FLOW_VARIANT=$(ECO_VARIANT),$(RESULTS),$(ECO_RESULTS))
 
 clean:
 	rm -rf $(WORK_HOME) $(PLACED)
@@ -152,3 +158,16 @@ cts-175: placed-timing-175
 
 route-175: cts-175
 	$(GRADE_ORFS) route
+
+# The grade's timing ECO, with the data transition limit of its SDC
+GRADE_ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/ldv_top/eco175
+GRADE_ECO_ORFS = $(subst FLOW_VARIANT=g175,FLOW_VARIANT=eco175,$(GRADE_ORFS)) ECO_SLEW_LIMIT=0.857 ECO_SLEW_CHECK=0.74
+GRADE_ECO_INPUTS = $(GRADE_RESULTS)/5_route.odb $(addprefix $(ROOT)/flow/,eco.tcl eco_extract.tcl eco_report.tcl eco_fanout.tcl \
+                   layer_rc.tcl global_route_layers.tcl config.mk config_175.mk)
+
+.PHONY: final-175
+final-175: route-175
+	$(MAKE) $(GRADE_ECO_RESULTS)/6_final.odb
+
+$(GRADE_ECO_RESULTS)/6_final.odb: $(GRADE_ECO_INPUTS)
+	$(call timing_eco,$(GRADE_ECO_ORFS),$(GRADE_RESULTS),$(GRADE_ECO_RESULTS))

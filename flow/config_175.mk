@@ -10,8 +10,10 @@ export LDV_FLOW_SDC = $(SDC_FILE)
 # synthesis
 export ABC_CLOCK_PERIOD_IN_PS = 5714
 
-# Pins stay where release 1.2 has them (scripts/pin_file.tcl).
-export FOOTPRINT_TCL = $(FLOW_DIR)/ldv_top_175.pins.tcl
+# Pins stay where release 1.2 has them (scripts/pin_file.tcl). The place
+# stage forgets FOOTPRINT_TCL and places pins anyway, so the file moves them
+# back ahead of global placement.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/ldv_top_175.pins.tcl
 
 # placement
 # Timing-driven placement, the core reset as a tree of its own
