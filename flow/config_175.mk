@@ -26,3 +26,10 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/resize_post_175.tcl
 # Scan replacement renews the held words' flops, so the hook lifts their
 # bound around it (floorplan_post_175.tcl).
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_post_175.tcl
+
+# clock tree
+# Gates with registers spread wide get copies near them first
+# (gate_clone.tcl), so that each gate's own tree stays shallow.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre_175.tcl
+export GATE_GROUP_SIZE = 64
+export GATE_GROUP_SPAN = 300
