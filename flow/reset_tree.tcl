@@ -51,7 +51,7 @@ proc reset_term_xy {term} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# eight groups by alternate median cuts across the longer side
+# groups by alternate median cuts across the longer side
 proc reset_split {points parts} {
     if {$parts <= 1 || [llength $points] <= 1} {
         return [list $points]
@@ -89,8 +89,12 @@ proc reset_build {net points prefix level} {
     }
     set masters {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2}
     set master [lindex $masters [expr {min($level, [llength $masters] - 1)}]]
+    set parts 2
+    while {$parts < 8 && $parts * 8 < [llength $points]} {
+        set parts [expr {$parts * 2}]
+    }
     set index 0
-    foreach group [reset_split $points 8] {
+    foreach group [reset_split $points $parts] {
         if {[llength $group] == 1} {
             [lindex $group 0 2] connect $net
             continue
@@ -118,6 +122,36 @@ if {$sync eq ""} {
     error "reset tree: no u_reset_sync_core.stage2 flip-flop"
 }
 set reset_net [[$sync findITerm Q] getNet]
+
+# Buffers that placement's own repair put on the net go first.
+set removed 0
+while 1 {
+    set buffers {}
+    foreach term [$reset_net getITerms] {
+        if {[$term isInputSignal] && [string match sg13g2_buf_* [[[$term getInst] getMaster] getName]]} {
+            lappend buffers [$term getInst]
+        }
+    }
+    if {[llength $buffers] == 0} {
+        break
+    }
+    foreach buffer $buffers {
+        set output [[$buffer findITerm X] getNet]
+        set loads {}
+        foreach term [$output getITerms] {
+            if {[$term isInputSignal]} {
+                lappend loads $term
+            }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        foreach load $loads {
+            $load connect $reset_net
+        }
+        incr removed
+    }
+}
+puts "reset tree: $removed placement buffers removed"
 
 # The scan path keeps the flop's own output.
 set gate_points {}
