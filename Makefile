@@ -4,7 +4,7 @@ PLACED = build/ldv_top/placed.odb
 JOBS ?= 8
 
 .PHONY: test function function-eco1 eco1-source place early check cases signoff final views \
-        own-checks own-checks-eco1 eco1 views-eco1 proofs clean place-175 early-175 final-175
+        own-checks own-checks-eco1 eco1 views-eco1 proofs clean place-175 early-175 final-175 pin-file
 
 # The test command of CI
 test: function function-eco1 place early place-175 early-175 check
@@ -47,6 +47,10 @@ early-175: place-175
 
 final-175: eco1-source
 	$(MAKE) -C flow final-175 NUM_CORES=$(JOBS) ECO1_SOURCE=$(abspath $(ECO1_SOURCE))
+
+# The grade's pins, regenerated from release 1.2's final database
+pin-file: eco1
+	ODB=$(ECO1_RESULTS)/6_final.odb OUT=flow/ldv_top_175.pins.tcl openroad -no_init -exit scripts/pin_file.tcl
 
 # Test cases, generated from the reference model
 cases:

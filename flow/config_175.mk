@@ -21,6 +21,10 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/ldv_top_175.pins.tcl
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post_175.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/resize_post_175.tcl
+# improve_placement stops with "bad optional access" on the grade's
+# legalized placement (also alone in a fresh session, and with the reset
+# tree taken out), so detailed placement runs without it.
+export ENABLE_DPO = 0
 
 # floorplan
 # Scan replacement renews the held words' flops, so the hook lifts their
@@ -28,6 +32,9 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/resize_post_175.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_post_175.tcl
 
 # clock tree
+# At 5.714 ns an SRAM read binds the lead from below (0.611 ns at the slow
+# corner, doc/plan.rst), so the branches aim at 1.0 ns.
+export SRAM_CLOCK_LEAD = 1.0
 # Gates with registers spread wide get copies near them first
 # (gate_clone.tcl), so that each gate's own tree stays shallow.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre_175.tcl

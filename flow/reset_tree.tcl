@@ -1,12 +1,13 @@
 # Core reset tree of the 175 MHz grade
 #
 # The synchronous core reset leaves u_reset_sync_core.stage2 for about 1,500
-# gates in front of 7,000 flip-flops and the clock gate enables. Left to
+# gates in front of 1,755 flip-flops and 85 clock gate enables. Left to
 # repair_design it became a chain of seven small buffers (3.6 ns on release
 # 1.2). Here it is built once, after global placement: the loads whose cone
 # reaches a clock gate enable hang on a short branch of their own, since a
 # gate is clocked ahead of its registers, and the rest on a tree of
-# clusters of at most eight loads, split by position.
+# clusters of at most seven loads, split by position, so that every leaf
+# has a free slot for a load added later.
 
 set ::reset_block [ord::get_db_block]
 set ::reset_db [ord::get_db]
@@ -81,7 +82,7 @@ proc reset_buffer {name master x y input} {
 # larger one gets a buffer at its centre. Buffers near the root drive the
 # longest wires.
 proc reset_build {net points prefix level} {
-    if {[llength $points] <= 8} {
+    if {[llength $points] <= 7} {
         foreach point $points {
             [lindex $point 2] connect $net
         }
@@ -90,7 +91,7 @@ proc reset_build {net points prefix level} {
     set masters {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2}
     set master [lindex $masters [expr {min($level, [llength $masters] - 1)}]]
     set parts 2
-    while {$parts < 8 && $parts * 8 < [llength $points]} {
+    while {$parts < 8 && $parts * 7 < [llength $points]} {
         set parts [expr {$parts * 2}]
     }
     set index 0
