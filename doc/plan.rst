@@ -639,3 +639,223 @@ cycles apart, so the carry runs through eight bits, and the counter paths
 meet 7.142 ns where the 16-bit chain missed by 0.33 ns. The ECO added 845
 cells, moved none, and routed 2,195 nets again. Setup at the slow corner
 is +0.184 ns and hold +0.115 ns (``runs/r14_release.rst``).
+
+The 175 MHz grade
+-----------------
+
+Release 2.0 is a speed grade of release 1.2. It has the same function,
+ports, outline and pins, and closes ``clk_core`` at 175 MHz (5.714 ns) at
+the slow corner. Every other target stays as this document gives it, and
+the grade is a level of its own, ``ldv_top_175``, with its own SDC of each
+mode (``flow/ldv_top_175.func.sdc``, ``flow/ldv_top_175.shift.sdc``),
+built beside releases 1.1 and 1.2. Figures for release 1.2 at the new
+period come from run r15, which timed release 1.2's final layout under the
+grade's SDC with r14's sign-off parasitics (``runs/r15_read.rst``). The
+Liberty figures are printed by ``scripts/liberty_figures.py``.
+
+The grade keeps from release 1.2 everything that the chip sees, so the
+chip takes either grade in the same place:
+
+=============  ===================================================================
+item           kept from release 1.2
+=============  ===================================================================
+function       ``rtl/`` with ``eco/release_1.2.patch``, its model and testbench
+outline        2,160 x 1,080 um, core 2,139.84 x 1,058.4 um
+pins           every port on the same edge, layer and place, in the same order,
+               held by the frozen check against release 1.2's final database
+SRAMs          the six macros at the places and orientations of the Floorplan
+               table, with their halos and read flip-flop strips
+floorplan      pin sides, keep-outs and the power grid of this document
+=============  ===================================================================
+
+Everything from synthesis on is built again for the period.
+
+The cycle at 5.714 ns
+~~~~~~~~~~~~~~~~~~~~~
+
+At the slow corner the period loses 0.21 ns of uncertainty and 5% of
+derate. The scan flip-flop ``sg13g2_sdfrbpq_1`` takes 0.344 ns from clock
+to output into 0.01 pF and needs 0.392 ns of setup behind a 0.2 ns edge
+(clock edge 0.05 ns). A two-input gate of ordinary drive (``nand2_1``,
+``nor2_1``, ``a21oi_1``, ``o21ai_1``, ``xnor2_1``) at fanout four with its
+wire, a 0.3 ns edge into 0.025 pF, takes 0.32 to 0.42 ns, 0.375 ns on
+average.
+
+===========================================  ========  ========
+slow corner (ns)                             7.142     5.714
+===========================================  ========  ========
+period less 0.21 uncertainty, over 1.05      6.602     5.242
+less clock to output and setup (0.736)       5.866     4.506
+loaded gate levels at 0.375 ns               15.6      12.0
+===========================================  ========  ========
+
+A cycle holds 12 loaded gate levels, or 11 once a level of fanout
+buffering is counted. On release 1.2 the worst failing paths of the bank
+and the conditioner carry 21 to 25 cells, 3 to 6 of them fanout buffers
+(``buf_1``, ``buf_2``) on broadcast and restart nets that take 1.3 to
+2.0 ns, and the word counters 12 weak gates at 0.43 ns each (r15). So the grade synthesizes
+for 5.714 ns, and fanout trees are counted as levels. The accumulator
+loops keep +0.717 ns on release 1.2 at the new period (bin 10,
+``acc_re``).
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The lower edge of the lead window is the larger of two bounds. The read
+needs the SRAM's clock to output with 5% derate, the read flip-flop's setup
+and the uncertainty within one period plus the lead. At the slow corner
+that is 1.05 x 5.200 + 0.352 + 0.21 - 5.714 = 0.31 ns, plus about 0.33 ns
+for the clock tree of release 1.2: the read flip-flops' early clock comes
+0.24 ns before the register mean and the SRAM's late clock 0.09 ns after
+its own midpoint. The read therefore asks for about 0.64 ns, and r15
+measures 0.55 to 0.61 ns. Input hold asks for the SRAM's hold (0.80 to
+0.98 ns at the slow corner on ``A_ADDR`` and ``A_DIN``) and 0.05 ns, less
+the shortest launch into the pin (about 0.76 ns of clock to output and
+input buffers), plus the clock terms, which comes to 0.41 to 0.55 ns
+whatever the period. At 7.142 ns the read bound lay 1.428 ns lower and the
+input hold set the edge. At 5.714 ns the read sets it at the slow corner,
+while at the typical and fast corners the read keeps over 2 ns and the
+input hold still sets it.
+
+The upper edge comes from the SRAM input setup (up to 0.49 ns, ``A_MEN``
+and ``A_WEN`` at the slow corner) and moves down with the period by
+1.428 ns, to 2.92 ns at the slow corner. At the typical and fast corners
+the read hold, which the period does not move, comes first.
+
+========  ====================  ============================  ============================  ===================
+corner    SRAM clock to output  lower edge                    upper edge                    release 1.2 lead
+========  ====================  ============================  ============================  ===================
+slow      5.18 to 5.20 ns       0.611 ns, read setup          2.915 ns, input setup         0.635 to 0.783 ns
+typical   3.08 to 3.10 ns       0.338 ns, input hold          2.870 ns, read hold           0.443 to 0.539 ns
+fast      1.90 to 1.91 ns       0.231 ns, input hold          1.737 ns, read hold           0.334 to 0.402 ns
+========  ====================  ============================  ============================  ===================
+
+The edges are the ones that all six SRAMs share, measured on release 1.2
+at 5.714 ns (r15, ``scripts/sram_lead.tcl``). Release 1.2's lead lies
+inside at every corner, but the read of CAP2 keeps only 0.042 ns at the
+slow corner. The grade should build the lead at about 0.9 to 1.0 ns at the
+slow corner, which leaves about 0.3 ns to the read edge and 1.9 ns to the
+input setup edge. Scaled between corners as release 1.2's lead scales
+(0.69 typical, 0.52 fast), that is 0.62 to 0.69 ns typical and 0.47 to
+0.52 ns fast, well inside both windows. The read setup slack of every SRAM
+is reported at each corner.
+
+Ports, crossings and transitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets are absolute, so the time left inside the block shrinks
+by the 1.428 ns that the period loses.
+
+===================================  ===================================  ====================
+port                                 inside the block at 5.714 ns         release 1.2 (r15)
+===================================  ===================================  ====================
+west inputs (``adc_data``)           5.714 - 2.9 - 0.21 = 2.604 ns        +0.974 ns
+east outputs (``vel_*``, ``len_*``)  5.714 - 3.6 - 0.21 = 1.904 ns        +0.595 ns
+north register port (``clk_reg``)    40 - 18 - 1.2 = 20.8 ns, unchanged
+===================================  ===================================  ====================
+
+The scan ports of ``clk_core`` have the west and east budgets in mode
+``func``. The crossings between the clocks are bounded as follows, each
+with its reason in the SDC:
+
+============================================  ==================  ==============================================
+path                                          bound               reason
+============================================  ==================  ==============================================
+``clk_reg`` to ``clk_core``                   5.714 ns            the request level enters a two-flop
+                                                                  synchronizer
+held request words (address, write flag,      11.428 ns, two      they change only at the ``clk_reg`` edge that
+data) to ``clk_core``                         periods             raises the request level, and are read at the
+                                                                  second ``clk_core`` edge after the
+                                                                  synchronizer's first stage has taken it, or
+                                                                  later
+``clk_core`` to ``clk_reg``                   40 ns               the acknowledge level enters the port's
+                                                                  synchronizer, and the response word is read
+                                                                  after it
+``rst_core_n``, ``rst_reg_n``                 5.714 ns, 40 ns     asynchronous at the pin, into the two-flop
+                                                                  reset synchronizer
+============================================  ==================  ==============================================
+
+The bound on the held words is new in the grade. Under one period the
+response word of release 1.2 would miss by 1.08 ns, and under two it reads
++4.639 ns (r15). It rests on the handshake, so it needs a proof that the
+words are held for those edges.
+
+Data transitions are limited to 15% of the period, 0.857 ns, in both
+modes. The flow repairs to 20% under it (0.686 ns), and the SRAM inputs
+keep their 0.595 ns Liberty limit and the own check's 0.5 ns. Release 1.2
+has 60 pins over 0.857 ns, worst 1.001 ns, and all but 16 of them lie in
+the word counter ECO's cones (r15).
+
+Core reset tree
+~~~~~~~~~~~~~~~
+
+The synchronous core reset leaves ``u_reset_sync_core.stage2`` and reaches
+the D logic of 1,755 flip-flops and, ORed with their own enables, the
+enables of 85 of the 91 ``clk_core`` clock gates, which clock 6,961 of the
+7,192 flip-flops (r15). The first sample after a reset is fixed at the third edge, so
+the reset cannot be pipelined, and every load must have it within the
+cycle after stage2's edge. Release 1.2 leaves its 1,607 loads to the
+repair steps' buffers, 305 cells (280 of them ``buf_1``) up to ten deep,
+and the log record gate's enable misses 5.714 ns by 1.244 ns (r15). The
+grade builds the distribution in the flow, after global placement, as
+two branches from stage2: a short branch for the loads whose cone reaches
+a clock gate enable (58 on release 1.2), and a tree of clusters of at most
+eight loads, split by position, for the flip-flop loads (1,549).
+
+A load's limit counts from the stage2 clock edge at the slow corner. The
+capturing clock (early) may run ahead of stage2's (late), by up to
+1.48 ns at a gate, which takes its clock above its own subtree, and up to
+0.54 ns at a flip-flop (r15). The gate needs 0.32 ns of setup at the
+edges it sees, and the flip-flop 0.39 ns. So the reset and the logic
+behind its load share
+
+- (5.714 - 0.21 - 0.32 - 1.48) / 1.05 = 3.53 ns at a gate enable, and
+- (5.714 - 0.21 - 0.39 - 0.54) / 1.05 = 4.36 ns at a flip-flop.
+
+We give the reset 1.3 ns and 2.0 ns of these. That leaves 2.2 ns for the
+OR with the enable and the enable's own fanout to its gates, and 2.4 ns
+for the D logic behind a flip-flop load, about six loaded levels each.
+
+======================  ========================  ==========  =================================  =========================
+loads                   built (estimate)          budget      release 1.2 needs it by (r15)      release 1.2 has it at
+======================  ========================  ==========  =================================  =========================
+gate enable loads       1.0 ns: clock to output,  1.3 ns      1.884 ns at the tightest load      1.974 to 4.103 ns
+                        ``buf_16``, ``buf_8``                 (``_78693_``, 20 gates behind it)
+flip-flop data loads    1.6 ns: clock to output,  2.0 ns      3.256 ns at the tightest load,     1.286 to 4.327 ns
+                        four buffer levels                    4.628 ns at the median
+======================  ========================  ==========  =================================  =========================
+
+The flip-flop tree needs four buffer levels below stage2, since 1,549
+loads at eight a net lie between 8^3 = 512 and 8^4 = 4,096. A buffer
+of the tree takes 0.21 to 0.26 ns at eight loads (``buf_8`` and
+``buf_4``), and the levels that span the die add up to about 0.4 ns of
+wire. Both built figures are estimates from the Liberty and release 1.2's
+wire, to be measured on the grade.
+
+A load added later, by an ECO, joins the nearest leaf of the flip-flop
+tree that has room under the fanout of eight, never the nearest net and
+never the gate branch unless its cone reaches a gate enable. Every leaf is
+built with room for at least one more load. One more load of 0.01 pF costs
+a leaf buffer 0.006 ns (``buf_8``) to 0.012 ns (``buf_4``) at the slow
+corner. The budgets stand 0.4 ns above the built flip-flop tree and 0.3 ns
+above the built gate branch, and that is the room for late loads. The ECO
+of release 1.2 took 0.383 ns from its worst path (r15), 0.258 ns of it in
+the tree, where its loads hung on the nearest nets, some of them on the
+branch to the record gate's load, and 0.124 ns in the cone behind that
+load. The room covers the tree's part on both branches, and with the gate
+enable loads on a branch of their own a flip-flop load cannot slow them at
+all.
+
+Size
+~~~~
+
+The cell ceiling stays at 66,000. Release 1.2 places 57,118 cells, so the
+grade has 8,882 (15.5%) for upsizing, buffering and its repairs, and the
+reset tree takes about as many buffers as the 305 it replaces. The
+outline is fixed, so whatever the flow adds raises the utilization from
+release 1.2's 60.4% (982,900 um2 of standard cells without decap and fill
+and 384,315 um2 of SRAM in the core of 2,264,806 um2), and the flow adds
+only what timing needs. Power grows with the clock, to about 74 mW on the
+workload at the typical corner (59.29 mW in r14, times 1.25), and the
+static drop to about 0.18% against the 3% limit. Both are estimates
+scaled from release 1.2, not measurements.
