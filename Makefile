@@ -3,11 +3,17 @@ SIGNOFF_CONFIG = signoff/ldv_top.toml
 PLACED = build/ldv_top/placed.odb
 JOBS ?= 8
 
-.PHONY: test function function-eco1 eco1-source place early check cases signoff final views \
+.PHONY: test test-release test-grade function function-eco1 eco1-source place early check cases signoff final views \
         own-checks own-checks-eco1 eco1 views-eco1 proofs clean place-175 early-175 final-175 pin-file
 
-# The test command of CI
-test: function function-eco1 place early place-175 early-175 check
+# The test command of CI: the releases' checks and the grade's placement
+# side by side
+test:
+	$(MAKE) -j 2 test-release test-grade
+
+test-release: function function-eco1 place early check
+
+test-grade: place-175 early-175
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/function
