@@ -1,7 +1,8 @@
 # Hand-off SDC of one mode: the mode's constraints read on the final layout
 # with the tree built, written back as plain SDC with numbers
 # openroad -exit scripts/views/write_sdc.tcl, with ODB, MODE (func or shift),
-# SPEF_DIR (the views' ldv_top_<corner>.spef) and OUT in the environment.
+# SDC (the flow's constraints of that mode), SPEF_DIR (the views'
+# ldv_top_<corner>.spef) and OUT in the environment.
 #
 # The flow's SDC sources the sign-off tool's helper for the port budgets
 # (-reference_pin at the register nearest the mean clock arrival). Here it
@@ -9,14 +10,14 @@
 # nearest the mean at every corner, and write_sdc gives it by name; the
 # view holds no source line, no procedure and no install path.
 
-foreach name {ODB MODE SPEF_DIR OUT} {
+foreach name {ODB MODE SDC SPEF_DIR OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "VIEWS FAIL: $name is not set"
         exit 1
     }
 }
 set mode $::env(MODE)
-set sdc [file join [file dirname [info script]] ../../flow/ldv_top.$mode.sdc]
+set sdc $::env(SDC)
 foreach path [list $::env(ODB) $sdc] {
     if {![file readable $path]} {
         puts "VIEWS FAIL: cannot read $path"

@@ -2,7 +2,7 @@
 # Hand-off views of ldv_top from the final database and GDS
 set -euo pipefail
 if [ $# -lt 2 ] || [ $# -gt 3 ] || [ ! -f "$1" ] || [ ! -f "$2" ]; then
-    echo "usage: $0 FINAL_ODB FINAL_GDS [OUT]"
+    echo "usage: [SDC_STEM=ldv_top_175] $0 FINAL_ODB FINAL_GDS [OUT]"
     echo "VIEWS FAIL: no final database or GDS"
     exit 1
 fi
@@ -13,6 +13,16 @@ odb=$(realpath -s "$1")
 gds=$(realpath -s "$2")
 out=$(realpath -s -m "${3:-$root/build/views}")
 cd "$root"
+
+# The mode constraints are flow/$SDC_STEM.func.sdc and .shift.sdc, those of
+# releases 1.1 and 1.2 unless a grade names its own.
+stem=${SDC_STEM-ldv_top}
+for mode in func shift; do
+    if [ ! -f "flow/$stem.$mode.sdc" ]; then
+        echo "VIEWS FAIL: no constraints flow/$stem.$mode.sdc"
+        exit 1
+    fi
+done
 mkdir -p "$out/log"
 rm -f "$out"/ldv_top*
 
@@ -29,7 +39,7 @@ ODB=$odb OUT=$out openroad -no_init -threads 3 -exit scripts/views/layout_views.
 
 # timing models, one corner a session
 for corner in slow typ fast; do
-    ODB=$odb SDC=flow/ldv_top.func.sdc CORNER=$corner SPEF=$out/ldv_top_$corner.spef OUT=$out/ldv_top_$corner.lib \
+    ODB=$odb SDC=flow/$stem.func.sdc CORNER=$corner SPEF=$out/ldv_top_$corner.spef OUT=$out/ldv_top_$corner.lib \
         openroad -no_init -threads 3 -exit scripts/views/timing_model.tcl > "$out/log/timing_model_$corner.log" 2>&1 || {
         tail -5 "$out/log/timing_model_$corner.log"
         echo "VIEWS FAIL: $corner timing model, see $out/log/timing_model_$corner.log"
@@ -40,7 +50,7 @@ done
 # Hand-off constraints, one plain SDC a mode with numbers, written from the
 # flow's mode constraints on the final layout with the tree built
 for mode in func shift; do
-    ODB=$odb MODE=$mode SPEF_DIR=$out OUT=$out/ldv_top.$mode.sdc \
+    ODB=$odb MODE=$mode SDC=flow/$stem.$mode.sdc SPEF_DIR=$out OUT=$out/ldv_top.$mode.sdc \
         openroad -no_init -threads 3 -exit scripts/views/write_sdc.tcl > "$out/log/write_sdc_$mode.log" 2>&1 || {
         tail -5 "$out/log/write_sdc_$mode.log"
         echo "VIEWS FAIL: $mode constraints, see $out/log/write_sdc_$mode.log"
