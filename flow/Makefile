@@ -8,7 +8,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
        WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/ldv_top/base
 
-.PHONY: synth floorplan place early check cts lead route finish eco clean
+.PHONY: synth floorplan place early check check-placed cts lead route finish eco clean
 
 # Yosys's abc hangs with a long TMPDIR.
 synth:
@@ -27,16 +27,27 @@ early: place
 	cd $(ROOT) && signoff run signoff/ldv_top.toml --early $(PLACED)
 
 # Floorplan, pin, scan, layer and supply targets on the detailed placement,
-# with the settings as the flow sees them
-setting = $(shell $(ORFS) -s print-$(1) | sed -n 's/^$(1): //p')
+# with the settings as the flow sees them. check-placed judges a placement
+# that is already built, of the variant in CHECK_CONFIG and CHECK_VARIANT
+# (the 175 MHz grade: CHECK_CONFIG=$(ROOT)/flow/config_175.mk CHECK_VARIANT=g175).
+CHECK_CONFIG ?= $(ROOT)/flow/config.mk
+CHECK_VARIANT ?= base
+CHECK_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CHECK_CONFIG) FLOW_VARIANT=$(CHECK_VARIANT) \
+             WORK_HOME=$(WORK_HOME)
+CHECK_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/ldv_top/$(CHECK_VARIANT)
+setting = $(shell $(CHECK_ORFS) -s print-$(1) | sed -n 's/^$(1): //p')
 
 check: place
 	$(ORFS) place
-	PLACED_ODB=$(RESULTS)/3_place.odb FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb \
+	$(MAKE) check-placed
+
+check-placed:
+	PLACED_ODB=$(CHECK_RESULTS)/3_place.odb FLOORPLAN_ODB=$(CHECK_RESULTS)/2_floorplan.odb \
 	DIE_AREA="$(call setting,DIE_AREA)" \
 	MIN_ROUTING_LAYER=$(call setting,MIN_ROUTING_LAYER) \
 	MAX_ROUTING_LAYER=$(call setting,MAX_ROUTING_LAYER) \
 	SRAM_PIN_HALO=$(call setting,SRAM_PIN_HALO) SRAM_HALO=$(call setting,SRAM_HALO) \
+	START_UTILIZATION="$(call setting,START_UTILIZATION)" \
 	openroad -no_init -threads 4 -exit $(ROOT)/flow/check_floorplan.tcl
 
 # clock tree, with the SRAM branches

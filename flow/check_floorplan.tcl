@@ -91,8 +91,18 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set dbu_area [expr {double([$block getDbUnitsPerMicron]) ** 2}]
 set summary [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" $utilization \
     [expr {$cell_area / $dbu_area}] [expr {$macro_area / $dbu_area}] [expr {$core_area / $dbu_area}]]
-if {abs($utilization - 53.0) > 2.0} {
-    miss "starting utilization $summary, not 53% within 2 points"
+# The outline was sized for 53%. A grade built in the same outline sets its
+# own figure in its flow settings (START_UTILIZATION, in percent).
+set target_utilization 53
+if {[info exists ::env(START_UTILIZATION)] && $::env(START_UTILIZATION) ne ""} {
+    set target_utilization $::env(START_UTILIZATION)
+}
+if {![string is double -strict $target_utilization] || $target_utilization <= 0 || $target_utilization >= 100} {
+    puts "check_floorplan: START_UTILIZATION '$target_utilization' is not a percentage"
+    exit 2
+}
+if {abs($utilization - $target_utilization) > 2.0} {
+    miss "starting utilization $summary, not $target_utilization% within 2 points"
 } else {
     pass "starting utilization $summary"
 }

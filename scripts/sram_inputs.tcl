@@ -2,7 +2,8 @@
 # parasitics, against the project's 0.5 ns bound (the Liberty limit of the
 # SRAM inputs is 0.595 ns at the slow corner).
 # openroad -exit scripts/sram_inputs.tcl, with ODB and SPEF (the slow
-# corner's) in the environment, and LIMIT (ns) to change the bound.
+# corner's) in the environment, CORE_PERIOD (ns) for a grade's clk_core,
+# and LIMIT (ns) to change the bound.
 # Prints one line per SRAM and SRAM INPUTS PASS or FAIL.
 
 foreach name {ODB SPEF} {
@@ -12,6 +13,11 @@ foreach name {ODB SPEF} {
     }
 }
 set limit [expr {[info exists ::env(LIMIT)] ? $::env(LIMIT) : 0.5}]
+set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 7.142}]
+if {![string is double -strict $core_period] || $core_period <= 0} {
+    puts "SRAM INPUTS FAIL: CORE_PERIOD '$core_period' is not a period in ns"
+    exit 1
+}
 set stdcell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 read_liberty $stdcell_lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -22,7 +28,7 @@ read_db $::env(ODB)
 read_spef $::env(SPEF)
 # The slews come from the wires and the drivers only: clocks are
 # propagated, and the input ports get the SDC's buf_4 driver.
-create_clock -name clk_core -period 7.142 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_reg -period 40.0 [get_ports clk_reg]
 set_propagated_clock [all_clocks]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -74,4 +80,4 @@ if {$failures} {
     puts "SRAM INPUTS FAIL: $failures SRAMs with an input over $limit ns"
     exit 1
 }
-puts "SRAM INPUTS PASS: every input of the 6 SRAMs under $limit ns at the slow corner"
+puts "SRAM INPUTS PASS: every input of the 6 SRAMs under $limit ns at the slow corner, clk_core at $core_period ns"

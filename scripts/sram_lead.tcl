@@ -44,6 +44,12 @@ read_db $::env(ODB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 read_spef $::env(SPEF)
+set clock [get_clocks -quiet clk_core]
+if {[llength $clock] != 1} {
+    puts "SRAM LEAD FAIL: $::env(SDC) defines no clk_core"
+    exit 1
+}
+set period [get_property $clock period]
 sta::worst_slack_cmd max
 
 # Worst path of a set, with the last pin of the SRAM on it
@@ -69,7 +75,7 @@ proc worst_path {inst delay args} {
 set mean [mean_clock_arrival clk_core]
 set count 0
 set block [ord::get_db_block]
-puts "SRAM clock lead at the $corner corner, extracted parasitics from $::env(SPEF)"
+puts "SRAM clock lead at the $corner corner, clk_core period [format %.3f $period] ns from $::env(SDC), extracted parasitics from $::env(SPEF)"
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
