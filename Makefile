@@ -4,7 +4,8 @@ PLACED = build/ldv_top/placed.odb
 JOBS ?= 8
 
 .PHONY: test test-release test-grade function function-eco1 eco1-source place early check cases signoff final views \
-        own-checks own-checks-eco1 eco1 views-eco1 proofs clean place-175 early-175 final-175 pin-file
+        own-checks own-checks-eco1 eco1 views-eco1 proofs clean place-175 early-175 final-175 pin-file \
+        views-175 own-checks-175
 
 # The test command of CI: the releases' checks and the grade's placement
 # side by side
@@ -66,20 +67,26 @@ cases:
 RESULTS = build/flow/results/ihp-sg13g2/ldv_top/eco
 FINAL_NETLIST = build/ldv_top/final.v
 
-# Both releases are signed off, side by side, and each run writes its
-# figures to runs/signoff.csv (--record). The own checks run whatever the
-# sign-off runs give, and the target fails if any of them does.
-signoff: final views eco1 views-eco1
+# Releases 1.1 and 1.2 and the 175 MHz grade are signed off side by side,
+# and each run writes its figures to runs/signoff.csv (--record). The grade's
+# run reads release 1.2's final database as its frozen start. The own checks
+# run whatever the sign-off runs give, and the target fails if any of them
+# does.
+signoff: final views eco1 views-eco1 final-175 views-175
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --record --out build/signoff/ldv_top > build/signoff_ldv_top.log 2>&1 & \
 	release_1_1=$$!; \
 	signoff run $(ECO1_CONFIG) -j $(JOBS) --record --out build/signoff/ldv_top_eco1 > build/signoff_ldv_top_eco1.log 2>&1 & \
 	release_1_2=$$!; \
+	signoff run $(GRADE_CONFIG) -j $(JOBS) --record --out build/signoff/ldv_top_175 > build/signoff_ldv_top_175.log 2>&1 & \
+	grade_175=$$!; \
 	wait $$release_1_1 || status=1; \
 	wait $$release_1_2 || status=1; \
-	tail -3 build/signoff_ldv_top.log build/signoff_ldv_top_eco1.log; \
+	wait $$grade_175 || status=1; \
+	tail -3 build/signoff_ldv_top.log build/signoff_ldv_top_eco1.log build/signoff_ldv_top_175.log; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-eco1 || status=1; \
+	$(MAKE) own-checks-175 || status=1; \
 	exit $$status
 
 # The routed database and its ECO, which writes the final database and GDS
@@ -108,30 +115,32 @@ $(ECO1_NETLIST): $(ECO1_RESULTS)/6_final.odb
 	mkdir -p $(dir $@)
 	ODB=$< OUT=$@ openroad -no_init -exit scripts/write_netlist.tcl
 
-# Own checks of one release's layout: the results folder, its sign-off run,
-# its views and a folder for the tables
+# Own checks of one layout: the results folder, its sign-off run, its views,
+# a folder for the tables, and the stem of its mode constraints in flow/
+# (ldv_top, or ldv_top_175 for the grade)
 define own_checks
 	scripts/scan_shift_check.sh $(4)/final.v
 	scripts/reset_x_check.sh $(4)/final.v
 	klayout -b -r scripts/tm2_check.py -rd gds_file=$(1)/6_final.gds
-	ODB=$(1)/6_final.odb SDC=flow/ldv_top.func.sdc TABLE=$(4)/acc_paths.rst \
+	ODB=$(1)/6_final.odb SDC=flow/$(5).func.sdc TABLE=$(4)/acc_paths.rst \
 	SPEF=$(2)/parasitics/slow_1p08V_125C.spef \
 	openroad -no_init -threads 4 -exit scripts/acc_paths.tcl
 	python3 scripts/latency.py $(2)
 	ODB=$(1)/6_final.odb openroad -no_init -threads 4 -exit scripts/sram_nets.tcl
 	for corner in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
-	    ODB=$(1)/6_final.odb SDC=flow/ldv_top.func.sdc CORNER=$${corner%%:*} \
+	    ODB=$(1)/6_final.odb SDC=flow/$(5).func.sdc CORNER=$${corner%%:*} \
 	    SPEF=$(2)/parasitics/$${corner#*:}.spef \
 	    openroad -no_init -threads 4 -exit scripts/sram_lead.tcl || exit 1; \
 	done
 	ODB=$(1)/6_final.odb SPEF=$(2)/parasitics/slow_1p08V_125C.spef \
+	CORE_PERIOD=$$(sed -n 's/^set core_period \([0-9.]*\)$$/\1/p' flow/$(5).func.sdc) \
 	openroad -no_init -threads 2 -exit scripts/sram_inputs.tcl
 	rm -f $(4)/port_slacks.txt
 	for mode in func shift; do \
 	    for corner in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
 	        ODB=$(1)/6_final.odb CORNER=$${corner%%:*} MODE=$$mode \
 	        SPEF=$(2)/parasitics/$${corner#*:}.spef \
-	        SDCS="view=$(3)/ldv_top.$$mode.sdc flow=flow/ldv_top.$$mode.sdc" \
+	        SDCS="view=$(3)/ldv_top.$$mode.sdc flow=flow/$(5).$$mode.sdc" \
 	        openroad -no_init -threads 2 -exit scripts/views/port_slacks.tcl >> $(4)/port_slacks.txt \
 	            || { cat $(4)/port_slacks.txt; exit 1; }; \
 	    done; \
@@ -141,17 +150,34 @@ endef
 
 own-checks: $(FINAL_NETLIST)
 	$(MAKE) -C flow check
-	$(call own_checks,$(RESULTS),build/signoff/ldv_top,build/views,build/ldv_top)
+	$(call own_checks,$(RESULTS),build/signoff/ldv_top,build/views,build/ldv_top,ldv_top)
 
 # The frozen exceptions in signoff/ must be those of the ECO just built.
 own-checks-eco1: $(ECO1_NETLIST)
 	python3 scripts/frozen_except.py $(ECO1_RESULTS)/5_0_swept.txt build/ldv_top_eco1/frozen.toml
 	cmp build/ldv_top_eco1/frozen.toml signoff/ldv_top_eco1.frozen.toml
-	$(call own_checks,$(ECO1_RESULTS),build/signoff/ldv_top_eco1,build/views_eco1,build/ldv_top_eco1)
+	$(call own_checks,$(ECO1_RESULTS),build/signoff/ldv_top_eco1,build/views_eco1,build/ldv_top_eco1,ldv_top)
+
+# Release 2.0, the 175 MHz grade of release 1.2: views and own checks of its
+# final database, with the grade's mode constraints. The floorplan and scan
+# targets are judged on the grade's own placement and flow settings.
+GRADE_RESULTS = build/flow/results/ihp-sg13g2/ldv_top/eco175
+GRADE_NETLIST = build/ldv_top_175/final.v
+
+views-175: final-175
+	SDC_STEM=ldv_top_175 scripts/views/write_views.sh $(GRADE_RESULTS)/6_final.odb $(GRADE_RESULTS)/6_final.gds build/views_175
+
+$(GRADE_NETLIST): $(GRADE_RESULTS)/6_final.odb
+	mkdir -p $(dir $@)
+	ODB=$< OUT=$@ openroad -no_init -exit scripts/write_netlist.tcl
+
+own-checks-175: $(GRADE_NETLIST)
+	$(MAKE) -C flow check-placed CHECK_CONFIG=$(abspath flow/config_175.mk) CHECK_VARIANT=g175
+	$(call own_checks,$(GRADE_RESULTS),build/signoff/ldv_top_175,build/views_175,build/ldv_top_175,ldv_top_175)
 
 # Equivalence proofs for the surviving mutants (smtbmc with z3), outside CI
 proofs:
 	formal/run.sh $(abspath build/formal)
 
 clean:
-	rm -rf build/flow build/ldv_top build/ldv_top_eco1 build/eco1 build/signoff build/formal
+	rm -rf build/flow build/ldv_top build/ldv_top_eco1 build/ldv_top_175 build/eco1 build/signoff build/formal
