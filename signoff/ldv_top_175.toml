@@ -1,6 +1,6 @@
 # Release 2.0: release 1.2 closed with clk_core at 175 MHz
 include = ["signoff/ldv_top_175.limits.toml", "signoff/ldv_top.sources.toml"]
-design = "eco/design.json"
+design = "eco/design_175.json"
 patience = 4
 
 [timing]
