@@ -40,3 +40,6 @@ export SRAM_CLOCK_LEAD = 1.0
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre_175.tcl
 export GATE_GROUP_SIZE = 64
 export GATE_GROUP_SPAN = 300
+# Leaves that still spread wide are split after the tree (clock_spread.tcl).
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post_175.tcl
+export CLOCK_LEAF_SPAN = 200
