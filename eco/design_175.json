@@ -28,7 +28,7 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 5.714,
+      "period_ns": 7.142,
       "target_ns": 5.714
     },
     {

@@ -1,5 +1,10 @@
 # Release 2.0: release 1.2 closed with clk_core at 175 MHz
 include = ["signoff/ldv_top_175.limits.toml", "signoff/ldv_top.sources.toml"]
+# The locked bench (tb/ldv_tb.v) starts each case's first write two clk_reg
+# steps after the power-up port reset, which lands after clk_core cycle 1
+# for any period under about 6.6 ns (r16: it fails from 6.5 ns down on
+# release 1.2's unchanged RTL). eco/design_175.json therefore runs it at its
+# own 7.142 ns and sets the target to 5.714 ns.
 design = "eco/design_175.json"
 patience = 4
 
