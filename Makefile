@@ -4,7 +4,7 @@ PLACED = build/ldv_top/placed.odb
 JOBS ?= 8
 
 .PHONY: test function function-eco1 eco1-source place early check cases signoff final views \
-        own-checks own-checks-eco1 eco1 views-eco1 proofs clean
+        own-checks own-checks-eco1 eco1 views-eco1 proofs proofs-eco1 clean
 
 # The test command of CI
 test: function function-eco1 place early check
@@ -127,9 +127,14 @@ own-checks-eco1: $(ECO1_NETLIST)
 	cmp build/ldv_top_eco1/frozen.toml signoff/ldv_top_eco1.frozen.toml
 	$(call own_checks,$(ECO1_RESULTS),build/signoff/ldv_top_eco1,build/views_eco1,build/ldv_top_eco1)
 
-# Equivalence proofs for the surviving mutants (smtbmc with z3), outside CI
+# Proofs in formal/, outside CI: the surviving mutants and the hold of the
+# request words, on release 1.1's RTL and on release 1.2's, which the 175 MHz
+# grade builds
 proofs:
 	formal/run.sh $(abspath build/formal)
 
+proofs-eco1: eco1-source
+	formal/run.sh $(abspath build/formal_eco1) $(abspath $(ECO1_SOURCE)/rtl)
+
 clean:
-	rm -rf build/flow build/ldv_top build/ldv_top_eco1 build/eco1 build/signoff build/formal
+	rm -rf build/flow build/ldv_top build/ldv_top_eco1 build/eco1 build/signoff build/formal build/formal_eco1

@@ -24,7 +24,11 @@ module mutant_91 (
     input wire [31:0] stat_last_word,
     input wire [31:0] stat_word_count,
     input wire [9:0]  stat_capture_pointer,
-    input wire [7:0]  stat_log_pointer
+    input wire [7:0]  stat_log_pointer,
+    // Release 1.2's word counters, which .* connects where ldv_regs has them
+    input wire [15:0] stat_measured_count,
+    input wire [15:0] stat_predicted_count,
+    input wire [15:0] stat_dropout_count
 );
 
     // Clocks
@@ -254,7 +258,8 @@ module mutant_91 (
         .stat_word_count     (stat_word_count),
         .stat_capture_pointer(stat_capture_pointer),
         .stat_log_pointer    (stat_log_pointer),
-        .scan_en             (1'b0)
+        .scan_en             (1'b0),
+        .*
     );
 
     // Mutant
@@ -336,7 +341,8 @@ module mutant_91 (
         .stat_word_count     (stat_word_count),
         .stat_capture_pointer(stat_capture_pointer),
         .stat_log_pointer    (stat_log_pointer),
-        .scan_en             (1'b0)
+        .scan_en             (1'b0),
+        .*
     );
 
     // Comparison once both resets have acted
