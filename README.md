@@ -131,7 +131,7 @@ does not read. The GDS, netlists and SPEF are built, never committed.
 | `signoff/` | the sign-off configuration, the specification's limits, the feed points of the drop, and the open items |
 | `views/` | the committed LEF, Liberty and SDC views |
 | `eco/` | release 1.2: the patch of the RTL, model, testbench and cases, its design file, and the registers whose next state it changes |
-| `formal/` | the equivalence proofs for the surviving mutants |
+| `formal/` | the equivalence proofs for the surviving mutants, and the proof behind the held request words' bound |
 | `doc/` | the specification (`plan.rst`), interface, integration notes and design review |
 | `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
 | `scripts/` | the project's own checks, the views, the run-record figures and pictures |
@@ -174,8 +174,11 @@ flow's SDC, both modes at every corner (`scripts/views/port_slacks.tcl`,
 table in `build/ldv_top/port_slacks.txt`). It fails if the sign-off or an
 own check fails.
 
-`make proofs` runs the mutant proofs in `formal/` (outside CI, about four
-minutes); both pass.
+`make proofs` runs the proofs in `formal/` on release 1.1's RTL and `make
+proofs-eco1` on release 1.2's (outside CI, about four and a half minutes
+each in run r15). Both mutant proofs pass on both, and so does the proof
+that the held request words never change within two `clk_core` periods
+before `u_regs` reads them (`formal/handshake.sby`).
 
 ## Status
 
@@ -209,8 +212,10 @@ Open or left as they are, listed so they are not lost:
   was not tried. The new flops were legalized up to 246 um from their mean
   spot, since only runs of decap and filler sites are free.
 - Release 1.2: mutant 0 (address bit 4 of the `WORD_COUNT` compare) is
-  caught only by the saturation bench, which does not count at a release;
-  the proofs of mutants 91 and 100 were not run again on the patched RTL.
+  caught only by the saturation bench, which does not count at a release.
+  The proofs of mutants 91 and 100 pass on the patched RTL too (r15), mutant
+  91 with `clk_reg` at 5 to 6 `clk_core` periods, not at the 175 MHz
+  grade's 7.
   The saturation at 65,535 is tested on the RTL only.
 
 - Mutant 91 (the host port clears its held request words on the same
