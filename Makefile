@@ -4,7 +4,7 @@ PLACED = build/ldv_top/placed.odb
 JOBS ?= 8
 
 .PHONY: test test-release test-grade function function-eco1 eco1-source place early check cases signoff final views \
-        own-checks own-checks-eco1 eco1 views-eco1 proofs clean place-175 early-175 final-175 pin-file \
+        own-checks own-checks-eco1 eco1 views-eco1 proofs proofs-eco1 clean place-175 early-175 final-175 pin-file \
         views-175 own-checks-175
 
 # The test command of CI: the releases' checks and the grade's placement
@@ -175,9 +175,14 @@ own-checks-175: $(GRADE_NETLIST)
 	$(MAKE) -C flow check-placed CHECK_CONFIG=$(abspath flow/config_175.mk) CHECK_VARIANT=g175
 	$(call own_checks,$(GRADE_RESULTS),build/signoff/ldv_top_175,build/views_175,build/ldv_top_175,ldv_top_175)
 
-# Equivalence proofs for the surviving mutants (smtbmc with z3), outside CI
+# Proofs in formal/, outside CI: the surviving mutants and the hold of the
+# request words, on release 1.1's RTL and on release 1.2's, which the 175 MHz
+# grade builds
 proofs:
 	formal/run.sh $(abspath build/formal)
 
+proofs-eco1: eco1-source
+	formal/run.sh $(abspath build/formal_eco1) $(abspath $(ECO1_SOURCE)/rtl)
+
 clean:
-	rm -rf build/flow build/ldv_top build/ldv_top_eco1 build/ldv_top_175 build/eco1 build/signoff build/formal
+	rm -rf build/flow build/ldv_top build/ldv_top_eco1 build/ldv_top_175 build/eco1 build/signoff build/formal build/formal_eco1
