@@ -79,11 +79,15 @@ set_input_delay {*}$reg_outside -min 0.0 -add_delay [get_ports scan_en]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # No hold check between asynchronous clocks; the bound above stays.
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
-# The held words themselves (address, write flag, data) change only at the
-# clk_reg edge that raises the request level, and are read at the second
-# clk_core edge after the first stage of the synchronizer has taken that
-# level, or later (formal/handshake.sby proves it). Counted from the launch
-# edge, that leaves two clk_core periods whatever the level's own path.
+# The held words themselves (address, write flag, data) change at the
+# clk_reg edge that raises the request level, and are cleared one clk_reg
+# edge after a port reset drops it. u_regs reads them while the
+# synchronized request is pending, from the second clk_core edge after the
+# synchronizer's first stage took the level, and at a capture or log read's
+# read_done, at most 9 clk_core periods after that, while a clear comes 14
+# periods after it at this ratio. Counted from the launch edge, every read
+# leaves two clk_core periods whatever the level's own path
+# (formal/handshake.sby, clk_reg at 5 to 8 clk_core periods).
 set held_words [get_cells {u_host_port.request_address* u_host_port.request_write* u_host_port.request_data*}]
 set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from $held_words -to [get_clocks clk_core]
 
