@@ -1,4 +1,4 @@
-r15: formal proofs on release 1.2's RTL, and the held request words' bound
+r17: formal proofs on release 1.2's RTL, and the held request words' bound
 ==========================================================================
 
 The 175 MHz grade builds release 1.2's RTL (``rtl/`` with

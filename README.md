@@ -176,7 +176,7 @@ own check fails.
 
 `make proofs` runs the proofs in `formal/` on release 1.1's RTL and `make
 proofs-eco1` on release 1.2's (outside CI, about four and a half minutes
-each in run r15). Both mutant proofs pass on both, and so does the proof
+each in run r17). Both mutant proofs pass on both, and so does the proof
 that the held request words never change within two `clk_core` periods
 before `u_regs` reads them (`formal/handshake.sby`).
 
@@ -213,7 +213,7 @@ Open or left as they are, listed so they are not lost:
   spot, since only runs of decap and filler sites are free.
 - Release 1.2: mutant 0 (address bit 4 of the `WORD_COUNT` compare) is
   caught only by the saturation bench, which does not count at a release.
-  The proofs of mutants 91 and 100 pass on the patched RTL too (r15), mutant
+  The proofs of mutants 91 and 100 pass on the patched RTL too (r17), mutant
   91 with `clk_reg` at 5 to 6 `clk_core` periods, not at the 175 MHz
   grade's 7.
   The saturation at 65,535 is tested on the RTL only.
