@@ -4,7 +4,7 @@ WORK_HOME ?= $(ROOT)/build/flow
 PLACED ?= $(ROOT)/build/ldv_top/placed.odb
 NUM_CORES ?= 8
 
-ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
        WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/ldv_top/base
 
@@ -32,7 +32,7 @@ early: place
 # (the 175 MHz grade: CHECK_CONFIG=$(ROOT)/flow/config_175.mk CHECK_VARIANT=g175).
 CHECK_CONFIG ?= $(ROOT)/flow/config.mk
 CHECK_VARIANT ?= base
-CHECK_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CHECK_CONFIG) FLOW_VARIANT=$(CHECK_VARIANT) \
+CHECK_ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CHECK_CONFIG) FLOW_VARIANT=$(CHECK_VARIANT) \
              WORK_HOME=$(WORK_HOME)
 CHECK_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/ldv_top/$(CHECK_VARIANT)
 setting = $(shell $(CHECK_ORFS) -s print-$(1) | sed -n 's/^$(1): //p')
@@ -144,7 +144,7 @@ $(ECO1_RESULTS)/6_final.odb: $(ECO1_INPUTS)
 
 # The 175 MHz grade (release 2.0): release 1.2's RTL through every stage as
 # variant g175 with its own configuration, then a timing ECO as eco175.
-GRADE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config_175.mk \
+GRADE_ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config_175.mk \
              WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=g175 RTL_DIR=$(ECO1_SOURCE)/rtl
 GRADE_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/ldv_top/g175
 GRADE_PLACED ?= $(ROOT)/build/ldv_top_175/placed.odb
