@@ -159,3 +159,23 @@ SRAMs, in um2.
      - 0 (router and KLayout deck)
      - 57,118
      - 1,367,215
+   * - r15_read
+     - 1ba8455 (release 1.2's database of r14)
+     - release 1.2 timed at 5.714 ns with r14's sign-off parasitics: failing endpoints by class and cause, reset tree, clock gates, SRAM lead windows
+     - -1.244 (at 5.714 ns, sign-off parasitics)
+     - -65.97
+     - not read
+     - not read
+     - not read
+     - 57,118
+     - 1,367,215
+   * - r16_grade
+     - first grade commit to d82b96b, 7 threads
+     - the 175 MHz grade to GDS: reset tree, gate copies, SRAM lead 1.0 ns; placed -0.22 (3.9% of the period); sign-off trial on its database: slack passed (+0.297 / +0.111), clock slew 222 ps typical, bench at 5.714 ns failed on the locked bench's schedule
+     - +0.30 (ECO's extraction after its routes)
+     - 0.0
+     - +0.11 (ECO's extraction)
+     - 0 (global route)
+     - router 0, KLayout deck 0 (trial sign-off)
+     - 57,752
+     - 1,376,179
