@@ -174,6 +174,9 @@ $(GRADE_NETLIST): $(GRADE_RESULTS)/6_final.odb
 own-checks-175: $(GRADE_NETLIST)
 	$(MAKE) -C flow check-placed CHECK_CONFIG=$(abspath flow/config_175.mk) CHECK_VARIANT=g175
 	$(call own_checks,$(GRADE_RESULTS),build/signoff/ldv_top_175,build/views_175,build/ldv_top_175,ldv_top_175)
+	ODB=$(GRADE_RESULTS)/6_final.odb SDC=flow/ldv_top_175.func.sdc \
+	SPEF=build/signoff/ldv_top_175/parasitics/slow_1p08V_125C.spef \
+	openroad -no_init -threads 2 -exit scripts/reset_arrival.tcl
 
 # Proofs in formal/, outside CI: the surviving mutants and the hold of the
 # request words, on release 1.1's RTL and on release 1.2's, which the 175 MHz
