@@ -10,6 +10,52 @@ the capture SRAMs (CAP0 to CAP3) at the west end and the log SRAMs (LOG0,
 LOG1) at the east end. What each port does is specified in
 ``interface.rst``.
 
+Release 2.0, the 175 MHz grade
+------------------------------
+
+Release 2.0 is release 1.2 closed with ``clk_core`` at 175 MHz (5.714 ns).
+Its function, register map, ports, outline and pins are release 1.2's, so
+the chip takes either grade in the same place, and the sign-off holds its
+ports, pins, pin order and outline to release 1.2's final database. The
+LEF views of the two releases are the same file. Everything inside the
+outline was built again for the period (run r18), so the cells, the
+clock tree and the scan chains differ. The grade is not signed off: one
+clock pin misses the clock slew limit by 9.7 ps, and its power and drop
+were not measured at 175 MHz (``README.md``). For the chip it changes:
+
+===================  ============================================  ============================================
+item                 release 1.2 (r14)                             release 2.0 (r18)
+===================  ============================================  ============================================
+``clk_core``         7.142 ns, 140 MHz                             5.714 ns, 175 MHz
+``clk_core`` latency 2.371 ns at the slow corner                   2.151 ns at the slow corner
+power                59.29 mW on the workload, typical corner      not measured; about 74 mW, an estimate
+                                                                   scaled by the clock from release 1.2
+scan chains          chain 2 1,065 flip-flops, a full load         chains 0 to 6 on ``clk_core`` 1,017 and 1,018
+                     1,065 shift cycles                            flip-flops, chain 7 on ``clk_reg`` 67; a full
+                                                                   load 1,018 shift cycles
+hand-off views       ``views/release_1.2/``                        ``views/release_2.0/``
+===================  ============================================  ============================================
+
+The register port keeps ``clk_reg`` at 25 MHz and its 18 ns budgets, and
+scan shift stays at 25 MHz. The port budgets are the same in ns, so the
+block's own share of each ``clk_core`` path shrinks with the period.
+Worst port slacks through each release's hand-off SDC, mode ``func``, in
+ns (``build/ldv_top_eco1/port_slacks.txt``, ``build/ldv_top_175/port_slacks.txt``):
+
+======  ==============  ==============  ==============  ==============
+corner  input setup     input hold      output setup    output hold
+======  ==============  ==============  ==============  ==============
+slow    1.919 to 0.707  0.516 to 0.555  1.988 to 0.562  0.483 to 0.477
+typ     2.742 to 1.443  0.302 to 0.315  2.515 to 1.094  0.282 to 0.271
+fast    3.193 to 1.850  0.162 to 0.180  2.785 to 1.369  0.174 to 0.158
+======  ==============  ==============  ==============  ==============
+
+Each pair reads release 1.2 to release 2.0. The setup slacks of the
+``clk_core`` ports fall by about the 1.428 ns that the period loses, and
+the hold slacks stay within 0.1 ns. The Liberty views carry the grade's
+port timing, so the chip's timing of the block comes from
+``views/release_2.0/`` for the grade and ``views/release_1.2/`` for 140 MHz.
+
 Release 1.2
 -----------
 

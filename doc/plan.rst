@@ -800,7 +800,7 @@ and the log record gate's enable misses 5.714 ns by 1.244 ns (r15). The
 grade builds the distribution in the flow, after global placement, as
 two branches from stage2: a short branch for the loads whose cone reaches
 a clock gate enable (58 on release 1.2), and a tree of clusters of at most
-eight loads, split by position, for the flip-flop loads (1,549).
+seven loads, split by position, for the flip-flop loads (1,549).
 
 A load's limit counts from the stage2 clock edge at the slow corner. The
 capturing clock (early) may run ahead of stage2's (late), by up to
@@ -831,6 +831,16 @@ of the tree takes 0.21 to 0.26 ns at eight loads (``buf_8`` and
 ``buf_4``), and the levels that span the die add up to about 0.4 ns of
 wire. Both built figures are estimates from the Liberty and release 1.2's
 wire, to be measured on the grade.
+
+As built in run r18 (``flow/reset_tree.tcl``, measured by
+``scripts/reset_arrival.tcl`` with the sign-off parasitics), the tree
+takes the reset before the repair steps buffer it, so its loads are the
+netlist's: 9 gates whose cones reach gate enables and 1,456 others, on
+332 buffers. The gate branch reaches its loads by 0.910 ns, inside its
+1.3 ns. The flip-flop branch reaches them by 2.310 ns, 0.31 ns over its
+2.0 ns, mostly in the wire of the levels that span the die. The paths
+behind the loads still keep +0.615 ns into the gate enables and
++1.821 ns into flip-flop data at 5.714 ns.
 
 A load added later, by an ECO, joins the nearest leaf of the flip-flop
 tree that has room under the fanout of eight, never the nearest net and

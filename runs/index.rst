@@ -179,3 +179,23 @@ SRAMs, in um2.
      - router 0, KLayout deck 0 (trial sign-off)
      - 57,752
      - 1,376,179
+   * - r17_proofs
+     - ed7f4a0
+     - mutant proofs on releases 1.1 and 1.2's RTL, and the proof of the held request words' two-period bound (``formal/handshake.sby``); no flow stage
+     - not a flow run
+     - not a flow run
+     - not a flow run
+     - not a flow run
+     - not a flow run
+     - not a flow run
+     - not a flow run
+   * - r18_release
+     - 3732180 (releases built at 53b3d8d to 643a38d, the grade at 829736a and from its clock tree at 9c853cb, inputs unchanged after)
+     - ``make signoff`` of releases 1.1, 1.2 and the 175 MHz grade from a fresh clone with an empty ``build/``: SIGNOFF PASS for 1.1 (30) and 1.2 (31) with r14's figures; the grade meets setup and hold at 5.714 ns but fails clocks (one pin 159.7 ps), power and ir (no workload at 5.714 ns with the locked bench), listed in ``signoff/pending``
+     - +0.303 (grade, sign-off, extracted)
+     - 0.0
+     - +0.139 (grade, fast corner, mode shift)
+     - 0 (global route)
+     - 0 (router and KLayout deck)
+     - 57,773
+     - 1,376,823

@@ -1,7 +1,8 @@
 # Iligan-LDV burst processor
 
 Iligan-LDV is the burst processor of a laser Doppler surface-speed sensor,
-hardened as one flat macro, `ldv_top`, on IHP SG13G2 at 140 MHz. It takes one
+hardened as one flat macro, `ldv_top`, on IHP SG13G2 at 140 MHz, and as a
+175 MHz grade of the same function, pins and outline. It takes one
 8-bit ADC sample per cycle, finds Doppler bursts, measures each burst's
 frequency with a modulated sliding DFT and a zero-crossing counter, accepts
 the estimate only when the two agree, and sends a velocity word every 16
@@ -10,15 +11,35 @@ carries a predicted velocity across dropouts, captures the raw samples of
 validated bursts in four SRAMs and logs every estimate in two more, which a
 host reads through a request/acknowledge port on its own 25 MHz clock.
 
-![routed layout](runs/r14_final.png)
+![routed layout](runs/r18_final.png)
 
-The picture is the routed layout of release 1.2 (run r14), 2,160 x 1,080
-um, with the registers coloured by unit (bank red, capture blue, window
-green, peak orange, interpolation yellow, velocity purple, log cyan,
-registers pink), the six SRAMs dark, and the 863 cells of the release 1.2
-ECO in black.
+The picture is the routed layout of the 175 MHz grade (release 2.0, run
+r18), 2,160 x 1,080 um, with the registers coloured by unit (bank red,
+capture blue, window green, peak orange, interpolation yellow, velocity
+purple, log cyan, registers pink), the six SRAMs dark, and the grade's own
+core reset tree buffers, clock gate copies and clock leaf buffers in black.
+Release 1.2's layout is `runs/r14_final.png`.
 
-**Release 1.2 is signed off.** It adds three read-only word counters,
+**Release 2.0, the 175 MHz grade, is not signed off.** It closes setup and
+hold with `clk_core` at 5.714 ns at every corner (+0.303 ns setup at the
+slow corner, +0.139 ns hold), keeps release 1.2's pins and outline (the
+frozen check passes), and passes DRC, LVS, equivalence, crossings and the
+gate-level runs. Three items stay open in `signoff/pending`: one register
+clock pin reads 159.7 ps of clock slew at the typical corner against
+150 ps, and the power and static drop cannot be measured at 175 MHz,
+because the locked testbench fails its own schedule at any clock period
+under about 6.6 ns (the first write of each case starts after `clk_core`
+cycle 1, on release 1.2's unchanged RTL). Run r18 built all three designs
+from an empty `build/` in a fresh clone beside the lock and ran `make
+signoff`: `SIGNOFF PASS ldv_top: 30 passed`, `SIGNOFF PASS ldv_top_eco1:
+31 passed`, and for the grade `SIGNOFF FAIL ldv_top_175: 28 passed;
+failed: power, ir, clocks`, OPEN_LINE. Every own check passed on all
+three layouts. Release 2.0 stands at commit RELEASE_COMMIT
+(`runs/r18_release.rst`); its views are in `views/release_2.0/`.
+
+**Release 1.2 is signed off**, and run r18 rebuilt it and release 1.1
+from an empty `build/` with the same sign-off figures. It adds three
+read-only word counters,
 `MEASURED_COUNT`, `PREDICTED_COUNT` and `DROPOUT_COUNT` at `0x018` to
 `0x01A` (`doc/interface.rst`), as a functional ECO on release 1.1's final
 database: the RTL, model and testbench change is the patch
@@ -38,6 +59,7 @@ sign-off configurations and the committed views of r14 stood.
 
 | release | commit | run | record |
 |---|---|---|---|
+| 2.0, the 175 MHz grade (not signed off) | RELEASE_COMMIT | r18 | `runs/r18_release.rst` |
 | 1.2 | 0c86a90 | r14 | `runs/r14_release.rst` |
 | 1.1 | fb4bc09 | r13 | `runs/r13_release.rst` |
 | 1.0 | d39c89b | r12 | `runs/r12_release.rst` |
@@ -46,6 +68,44 @@ Release 1.1 routes the layout once: the decap cells go in before detailed
 routing, and its ECO routes again only the nets that its repairs touched
 (562 of 56,386). Its sign-off (`signoff/ldv_top.toml`) passes on the same
 build as release 1.2's.
+
+## Release 2.0: the 175 MHz grade
+
+The grade is release 1.2's RTL built again from synthesis with its own
+flow variant (`flow/config_175.mk`, variants `g175` and `eco175`) and its
+own constraints (`flow/ldv_top_175.{func,shift}.sdc`). It keeps release
+1.2's pins (`flow/ldv_top_175.pins.tcl`, made by `make pin-file`) and
+outline. What the period asked of the flow, each step with its run, is in
+`doc/plan.rst` (The 175 MHz grade) and `runs/r16_grade.rst`: a core reset
+tree of its own (`flow/reset_tree.tcl`), clock gate copies near their
+registers (`flow/gate_clone.tcl`), a split of wide clock leaves
+(`flow/clock_spread.tcl`), an SRAM clock lead of 1.0 ns, timing-driven
+placement and setup repair before the tree. The RTL is unchanged.
+
+Figures of run r18 (`runs/r18_release.rst`), sign-off on the extracted
+layout, against the grade's limits (`signoff/ldv_top_175.limits.toml`).
+
+| target | specification | measured | run |
+|---|---|---|---|
+| clk_core setup, slow corner | 5.714 ns, 0.21 ns uncertainty, 5% derate | +0.303 ns (LOG0 read into `u_log.holding[39]`) | r18 |
+| hold, every corner | 0.05 ns uncertainty | +0.139 ns (fast, mode shift, into LOG0 `A_DIN`) | r18 |
+| port budgets and skew | west 2.9 ns in, east 3.6 ns out, north 18 ns; skew at most 0.5 ns in func, 1.2 ns in shift | met; port skew 0.329 ns | r18 |
+| clock slew at registers, typical corner | at most 150 ps | **159.7 ps on one pin** (`u_capture.sram_enable[0]`), open | r18 |
+| data transitions | 0.857 ns (15% of the period), SRAM inputs 0.595 ns | met; every SRAM input under 0.5 ns at the slow corner | r18 |
+| SRAM clock lead | inside the window of `doc/plan.rst` at each corner | 0.777 to 0.927 ns slow (windows 0.511 to 3.553), 0.534 to 0.629 typical, 0.392 to 0.463 fast; read setup slack of every SRAM 0.303 to 0.414 ns slow, over 2.4 ns typical and 3.6 ns fast | r18, `scripts/sram_lead.tcl` |
+| accumulator loop of every bin | one cycle at the slow corner | all 24 met, worst +1.143 ns (bin 9, `acc_im`), extracted | r18, `scripts/acc_paths.tcl` |
+| throughput, latency | 1 sample a cycle, a word every 16 cycles, latency at most 42, fixed | 1.0, 16 and 35 for every word of 9 workload runs, RTL and netlists | r18 |
+| placed cells | at most 66,000 | 57,773 (992,508 um2, 60.8% utilization); synthesized netlist 47,740, as release 1.2 | r18 |
+| outline, pins | release 1.2's | kept (frozen: ports, pins, pin order, outline) | r18 |
+| static IR drop | 3% per rail | **not measured at 175 MHz** (open); about 0.18%, an estimate from release 1.2 | r18 |
+| power on the workload | | **not measured at 175 MHz** (open); about 74 mW, an estimate from release 1.2's 59.29 mW | r18 |
+| DRC, LVS, antenna | clean | 0 markers, LVS clean, 0 antenna nets | r18 |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% and 98.3%; 30 of 30 and 18 of 20 | r18 |
+
+The bench runs at its own 7.142 ns (`eco/design_175.json`), the period it
+was written for, since at 5.714 ns it fails its own schedule before the
+design is exercised. The power check wants the workload at 5.714 ns, so
+power and drop stay open.
 
 ## Release 1.2
 
@@ -102,6 +162,7 @@ timing rests on the kit's Liberty views, which exist for all three corners.
 |---|---|---|
 | GDS, with the SRAM layouts merged | `build/views/ldv_top.gds` | `make views` |
 | release 1.2: LEF, Liberty and SDC of the ECO's layout | `views/release_1.2/` (committed), the rest in `build/views_eco1/` | `make views-eco1` |
+| release 2.0: LEF, Liberty and SDC of the grade (its LEF is release 1.2's file) | `views/release_2.0/` (committed), the rest in `build/views_175/` | `make views-175` |
 | LEF abstract | `views/ldv_top.lef` (committed) | `make views` |
 | Liberty timing models, mode `func` | `views/ldv_top_{slow,typ,fast}.lib` (committed) | `make views` |
 | netlist for simulation, and with supplies for LVS | `build/views/ldv_top.v`, `ldv_top.pg.v` | `make views` |
@@ -129,8 +190,8 @@ does not read. The GDS, netlists and SPEF are built, never committed.
 | `tests/` | `gen_cases.py` and the cases it generates in `tests/cases/` |
 | `flow/` | ORFS configuration, constraints by mode, and our own synthesis, floorplan, SRAM strip, scan, tie, power grid, clock tree, routing and ECO stages |
 | `signoff/` | the sign-off configuration, the specification's limits, the feed points of the drop, and the open items |
-| `views/` | the committed LEF, Liberty and SDC views |
-| `eco/` | release 1.2: the patch of the RTL, model, testbench and cases, its design file, and the registers whose next state it changes |
+| `views/` | the committed LEF, Liberty and SDC views of each release |
+| `eco/` | release 1.2: the patch of the RTL, model, testbench and cases, its design file, and the registers whose next state it changes; the grade's design file |
 | `formal/` | the equivalence proofs for the surviving mutants, and the proof behind the held request words' bound |
 | `doc/` | the specification (`plan.rst`), interface, integration notes and design review |
 | `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
@@ -149,30 +210,39 @@ The CI test command is
 
     make test
 
-It runs `signoff run signoff/ldv_top.toml --only lock,design,bench,mutants,coverage`,
-the same for release 1.2 (`signoff/ldv_top_eco1.toml`, the patched
-testbench on the patched RTL, with the saturation bench as an extra
-bench), the flow through detailed placement, `signoff run --early` on the placed
-database, and `make -C flow check`, which holds the placed design and the
-flow settings to the floorplan and scan targets.
+It runs, side by side in two chains, `signoff run signoff/ldv_top.toml
+--only lock,design,bench,mutants,coverage` and the same for release 1.2
+(`signoff/ldv_top_eco1.toml`, the patched testbench on the patched RTL,
+with the saturation bench as an extra bench), the release flow through
+global placement with `signoff run --early` on its placed database and
+`make -C flow check`, which holds the placed design and the flow settings
+to the floorplan and scan targets; and the grade's flow through global
+placement (`make place-175`) with `signoff run signoff/ldv_top_175.toml
+--early` on its placed database. A CI rehearsal on a fresh clone took 14
+minutes.
 
-`make signoff` builds every stage to GDS, the ECO included, then release
-1.2's ECO on that database (`make eco1`), builds the views of both, runs
-the whole sign-off of both configurations side by side (`--record`, which
-writes `runs/signoff.csv`) and then the project's own checks on each
-layout, whatever the sign-off gives. On release 1.2 they also hold the
-frozen exceptions in `signoff/ldv_top_eco1.frozen.toml` to the ECO's list
-of removed cells. The own checks are: the floorplan check, the scan shift through all eight
-chains on the final netlist, the four-state reset check on the final
-netlist, the TopMetal2 check on the GDS, the accumulator loop of every bin
-(table in `build/ldv_top/acc_paths.rst`), the latency of every workload
-run, the SRAM net lengths, the SRAM clock lead with the lead window of
-the SRAM paths at each corner with the sign-off's parasitics, every SRAM
+`make signoff` builds every stage of release 1.1 to GDS, the ECO
+included, then release 1.2's ECO on that database (`make eco1`), then the
+grade from synthesis to its ECO (`make final-175`), builds the views of
+all three, runs the three sign-off configurations side by side
+(`--record`, which writes `runs/signoff.csv`) and then the project's own
+checks on each layout, whatever the sign-off gives. On release 1.2 they
+also hold the frozen exceptions in `signoff/ldv_top_eco1.frozen.toml` to
+the ECO's list of removed cells. The own checks are: the floorplan check,
+the scan shift through all eight chains on the final netlist, the
+four-state reset check on the final netlist, the TopMetal2 check on the
+GDS, the accumulator loop of every bin at the design's period (table in
+`build/ldv_top*/acc_paths.rst`), the latency of every workload run, the
+SRAM net lengths, the SRAM clock lead with the lead window and each SRAM's
+read setup slack at each corner with the sign-off's parasitics, every SRAM
 input under 0.5 ns at the slow corner (`scripts/sram_inputs.tcl`), and the
 ports' worst slacks through the hand-off SDC beside those through the
 flow's SDC, both modes at every corner (`scripts/views/port_slacks.tcl`,
-table in `build/ldv_top/port_slacks.txt`). It fails if the sign-off or an
-own check fails.
+table in `build/ldv_top*/port_slacks.txt`). On the grade they also print
+the core reset tree's arrivals (`scripts/reset_arrival.tcl`). The target
+fails if the sign-off or an own check fails. From an empty `build/` it
+took about 4 hours at 8 threads in run r18, with the grade built beside
+the releases.
 
 `make proofs` runs the proofs in `formal/` on release 1.1's RTL and `make
 proofs-eco1` on release 1.2's (outside CI, about four and a half minutes
@@ -189,17 +259,50 @@ mutants, placement, clock tree with the SRAM clock lead, routing, ECO, GDS,
 DRC, LVS, drop, gate-level runs and latency, equivalence, crossings, timing
 and electrical rules in both modes at every corner, hand-off views.
 Release 1.2 leaves the frozen RTL as it is: its RTL change is the patch in
-`eco/`, applied to a copy.
+`eco/`, applied to a copy. The grade (release 2.0) adds no RTL change.
 
 What the sign-off left out, from its own notes (r13, and the same in r14 for
 release 1.2): LVS and DRC take the SRAMs as black boxes; metal density was not checked;
 the equivalence check compares with `scan_en` at 0, and 3 of 22,789
 compare points (22,951 in release 1.2; `u_zero_cross.crossing_count[5:3]`)
-rest on 20,000 random cycles, not a proof; power leaves glitches out; the corner parasitics are
+rest on 20,000 random cycles, not a proof (the same three in the grade,
+r18); power leaves glitches out; the corner parasitics are
 the nominal extraction scaled by 1.12 and 0.88. The decap capacitance in
 `doc/integration.rst` (about 1.0 nF) is an estimate.
 
 Open or left as they are, listed so they are not lost:
+
+- Release 2.0: one register clock pin, `u_capture.sram_enable[0]`, reads
+  159.7 ps at the typical corner against 150 ps (`signoff/pending`). Its
+  leaf spans 437 x 132 um and also drives the tree builder's dummy load
+  `clkload5`, which `flow/clock_spread.tcl` takes for a load that is not
+  a register, so it leaves that leaf whole. Passing over `clkload` cells
+  there is the fix; it needs the grade's tree, routing and ECO built again,
+  which did not fit in this run.
+- Release 2.0: the locked testbench fails at any `clk_core` period of 6.5
+  ns and under (it passes at 7.142 and 6.8 ns) on release 1.2's unchanged
+  RTL: it starts each case's first write two `clk_reg` steps after the
+  power-up port reset, which is then after `clk_core` cycle 1, and the
+  check "write of block 0 started late" fails, with the expected words
+  shifted after it (run r16). The bench is locked for the grade, so it runs
+  at its own 7.142 ns (`eco/design_175.json`, target 5.714 ns), and the
+  grade's power and static drop, which need the workload at 5.714 ns, stay
+  open in `signoff/pending`. The main bench therefore never exercises the
+  grade's clock ratio (`clk_reg` is 7.0 `clk_core` periods), which only
+  `formal/handshake.sby` covers (ratios 5 to 8).
+- Release 2.0: the flip-flop branch of the core reset tree reaches its
+  loads by 2.310 ns after the stage2 clock edge, over the plan's budget of
+  2.0 ns (the gate branch: 0.910 ns against 1.3); the paths behind the loads
+  keep +1.821 and +0.615 ns.
+- Release 2.0: `improve_placement` stops with "bad optional access" on the
+  grade's placement, also alone in a fresh session, so the grade's
+  detailed placement runs without it (`ENABLE_DPO = 0`).
+- Release 2.0: the proof of mutant 91 ran at release 1.2's clock ratio
+  only; at the grade's ratio of 7 its harness's own settling lemma fails at
+  step 64 (r17).
+- Release 2.0: LOG0's clock branch reaches only 0.728 ns of lead, against
+  the 1.0 ns aimed at, because its repeater chain alone takes that long;
+  its read keeps +0.303 ns, the grade's worst setup path.
 
 - Release 1.2: `repair_antennas` crashes (signal 11 in
   `RepairAntennas::setDiodeLoc`) on the ECO's layout, also in a fresh
