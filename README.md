@@ -240,9 +240,9 @@ ports' worst slacks through the hand-off SDC beside those through the
 flow's SDC, both modes at every corner (`scripts/views/port_slacks.tcl`,
 table in `build/ldv_top*/port_slacks.txt`). On the grade they also print
 the core reset tree's arrivals (`scripts/reset_arrival.tcl`). The target
-fails if the sign-off or an own check fails. From an empty `build/` it
-took about 4 hours at 8 threads in run r18, with the grade built beside
-the releases.
+fails if the sign-off or an own check fails. Run r18 took 4 h 20 min
+from an empty `build/` to the end of the own checks, at 8 threads with the
+grade built beside the releases and, once, again from its clock tree.
 
 `make proofs` runs the proofs in `formal/` on release 1.1's RTL and `make
 proofs-eco1` on release 1.2's (outside CI, about four and a half minutes
@@ -300,9 +300,16 @@ Open or left as they are, listed so they are not lost:
 - Release 2.0: the proof of mutant 91 ran at release 1.2's clock ratio
   only; at the grade's ratio of 7 its harness's own settling lemma fails at
   step 64 (r17).
-- Release 2.0: LOG0's clock branch reaches only 0.728 ns of lead, against
-  the 1.0 ns aimed at, because its repeater chain alone takes that long;
-  its read keeps +0.303 ns, the grade's worst setup path.
+- Release 2.0, repeated code (the `duplicates` tool): the median split by
+  position is written three times, in `flow/reset_tree.tcl`,
+  `flow/gate_clone.tcl` and `flow/clock_spread.tcl`, and
+  `scripts/reset_arrival.tcl` and `scripts/slack_classes.tcl` share their
+  opening; `formal/handshake.sv` repeats much of the mutant 91 harness.
+  They are left so that the grade's scripts stay those that built run r18.
+- Release 2.0: LOG0's clock branch reaches only 0.728 ns of lead by the
+  flow's estimate (0.777 ns in sign-off), against the 1.0 ns aimed at,
+  because its repeater chain alone takes that long; its read keeps
+  +0.303 ns, the grade's worst setup path.
 
 - Release 1.2: `repair_antennas` crashes (signal 11 in
   `RepairAntennas::setDiodeLoc`) on the ECO's layout, also in a fresh
