@@ -55,7 +55,7 @@ Verdicts
     SIGNOFF PASS ldv_top: 30 passed; not applicable: frozen, levels, faults, record
     SIGNOFF PASS ldv_top_eco1: 31 passed; not applicable: levels, faults, record
     SIGNOFF FAIL ldv_top_175 (not signed off): 28 passed; failed: power, ir, clocks; not applicable: levels, faults, record
-    OPEN_VERDICT
+    SIGNOFF OPEN ldv_top_175 (not signed off): 28 passed; open: power, ir, clocks; not applicable: levels, faults, record
 
 The grade's failures::
 

@@ -33,8 +33,12 @@ cycle 1, on release 1.2's unchanged RTL). Run r18 built all three designs
 from an empty `build/` in a fresh clone beside the lock and ran `make
 signoff`: `SIGNOFF PASS ldv_top: 30 passed`, `SIGNOFF PASS ldv_top_eco1:
 31 passed`, and for the grade `SIGNOFF FAIL ldv_top_175: 28 passed;
-failed: power, ir, clocks`, OPEN_LINE. Every own check passed on all
-three layouts. Release 2.0 stands at commit RELEASE_COMMIT
+failed: power, ir, clocks`. With the three items listed in
+`signoff/pending`, a second sign-off run of the grade on the same build
+ended in `SIGNOFF OPEN ldv_top_175 (not signed off): 28 passed; open:
+power, ir, clocks`. Every own check passed on all three layouts. Release 2.0 stands at commit 3732180, where the flow, the
+three sign-off configurations and the committed views of r18 stood;
+`signoff/pending` and `runs/signoff.csv` followed in 91de599
 (`runs/r18_release.rst`); its views are in `views/release_2.0/`.
 
 **Release 1.2 is signed off**, and run r18 rebuilt it and release 1.1
@@ -59,7 +63,7 @@ sign-off configurations and the committed views of r14 stood.
 
 | release | commit | run | record |
 |---|---|---|---|
-| 2.0, the 175 MHz grade (not signed off) | RELEASE_COMMIT | r18 | `runs/r18_release.rst` |
+| 2.0, the 175 MHz grade (not signed off) | 3732180 | r18 | `runs/r18_release.rst` |
 | 1.2 | 0c86a90 | r14 | `runs/r14_release.rst` |
 | 1.1 | fb4bc09 | r13 | `runs/r13_release.rst` |
 | 1.0 | d39c89b | r12 | `runs/r12_release.rst` |
@@ -218,8 +222,8 @@ global placement with `signoff run --early` on its placed database and
 `make -C flow check`, which holds the placed design and the flow settings
 to the floorplan and scan targets; and the grade's flow through global
 placement (`make place-175`) with `signoff run signoff/ldv_top_175.toml
---early` on its placed database. A CI rehearsal on a fresh clone took 14
-minutes.
+--early` on its placed database. Two CI rehearsals on fresh clones took 14 and
+12 minutes.
 
 `make signoff` builds every stage of release 1.1 to GDS, the ECO
 included, then release 1.2's ECO on that database (`make eco1`), then the
