@@ -30,8 +30,8 @@ whose inputs it changed: 6500c56 (a grade's SDC named through
 before release 1.1's clock tree (10:57) and ECO (11:38), and 643a38d (the
 ECO recipe shared with the grade, same commands) at 11:06. Release 1.1's
 synthesis, floorplan and placement ran at 53b3d8d, whose inputs to them
-did not change after. Release 1.2's ECO ran from 12:17 at 829736a or
-later, with none of its inputs changed after.
+did not change after. Release 1.2's synthesis and ECO ran from 12:17 at
+d82b96b, with none of their inputs changed after.
 
 The grade (``make final-175 views-175 JOBS=8``) started at 11:41 at
 829736a, side by side with the releases. Its clock tree was found to
