@@ -27,7 +27,7 @@ were not measured at 175 MHz (``README.md``). For the chip it changes:
 item                 release 1.2 (r14)                             release 2.0 (r18)
 ===================  ============================================  ============================================
 ``clk_core``         7.142 ns, 140 MHz                             5.714 ns, 175 MHz
-``clk_core`` latency 2.371 ns at the slow corner                   2.151 ns at the slow corner
+clock latency        2.371 ns at the slow corner                   2.151 ns at the slow corner
 power                59.29 mW on the workload, typical corner      not measured; about 74 mW, an estimate
                                                                    scaled by the clock from release 1.2
 scan chains          chain 2 1,065 flip-flops, a full load         chains 0 to 6 on ``clk_core`` 1,017 and 1,018
