@@ -107,8 +107,9 @@ layout, against the grade's limits (`signoff/ldv_top_175.limits.toml`).
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% and 98.3%; 30 of 30 and 18 of 20 | r18 |
 
 The bench runs at its own 7.142 ns (`eco/design_175.json`), the period it
-was written for, since at 5.714 ns it fails its own schedule before the
-design is exercised. The power check wants the workload at 5.714 ns, so
+was written for, since at 5.714 ns it fails its own schedule check on the
+first write of every case. Throughput and latency are counted in cycles,
+so they do not depend on the bench's period. The power check wants the workload at 5.714 ns, so
 power and drop stay open.
 
 ## Release 1.2
