@@ -69,7 +69,9 @@ The grade's failures::
 Releases 1.1 and 1.2 rebuilt exactly: their rows of ``runs/signoff.csv``
 are unchanged from r14 (setup +0.567 and +0.184 ns, hold +0.117 and
 +0.115 ns, 56,573 and 57,118 placed cells), and their committed views
-passed ``rebuilt``.
+passed ``rebuilt``. ``signoff run signoff/ldv_top_eco1.toml --release``
+on the same build (``--out build/signoff/release_eco1``) ended in
+``SIGNOFF PASS ldv_top_eco1: 32 passed; not applicable: levels, faults``.
 
 The grade beside release 1.2
 ----------------------------
@@ -188,4 +190,5 @@ What was not checked
   covers the held words at ratios 5 to 8, and the proof of mutant 91 was
   run at 5.6 only (r17).
 - ``signoff run signoff/ldv_top_175.toml --release`` was not run: with
-  items open it cannot pass.
+  items open it cannot pass. Nor was ``--release`` run on release 1.1 in
+  r18.

@@ -42,7 +42,9 @@ three sign-off configurations and the committed views of r18 stood;
 (`runs/r18_release.rst`); its views are in `views/release_2.0/`.
 
 **Release 1.2 is signed off**, and run r18 rebuilt it and release 1.1
-from an empty `build/` with the same sign-off figures. It adds three
+from an empty `build/` with the same sign-off figures; `signoff run
+signoff/ldv_top_eco1.toml --release` on that build ended in `SIGNOFF PASS
+ldv_top_eco1: 32 passed; not applicable: levels, faults`. It adds three
 read-only word counters,
 `MEASURED_COUNT`, `PREDICTED_COUNT` and `DROPOUT_COUNT` at `0x018` to
 `0x01A` (`doc/interface.rst`), as a functional ECO on release 1.1's final
