@@ -3,8 +3,9 @@
 # Registers that no gate clocks are few and far apart in places, and the
 # tree builder hung seven of them, 1,200 um apart, on one leaf (r16:
 # 222 ps of clock slew at the typical corner, against 150). A leaf, a
-# net into flip-flops alone, whose sinks span more than CLOCK_LEAF_SPAN um
-# gets a buffer at the centre of each group of sinks that stays within it.
+# net into flip-flops alone (the tree builder's dummy loads aside), whose
+# sinks span more than CLOCK_LEAF_SPAN um gets a buffer at the centre of
+# each group of sinks that stays within it.
 
 set ::spread_block [ord::get_db_block]
 set ::spread_span [ord::microns_to_dbu $::env(CLOCK_LEAF_SPAN)]
@@ -35,6 +36,12 @@ foreach net [$::spread_block getNets] {
         if {[$term isOutputSignal]} {
             set driver [$term getInst]
         } elseif {[$term isInputSignal]} {
+            # The tree builder's dummy loads (clkload*) balance a leaf's
+            # delay and stay on the leaf's own net: r18 left a 437 x 132 um
+            # leaf whole because its clkload5 was taken for a logic load.
+            if {[string match clkload* [[$term getInst] getName]]} {
+                continue
+            }
             if {![regexp {^sg13g2_(s?dfrbp|dll|dlh)} [[[$term getInst] getMaster] getName]]} {
                 set points {}
                 break
