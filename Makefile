@@ -4,23 +4,24 @@ PLACED = build/ldv_top/placed.odb
 JOBS ?= 8
 
 .PHONY: test test-release test-grade function function-eco1 eco1-source place early check cases signoff final views \
-        own-checks own-checks-eco1 eco1 views-eco1 proofs proofs-eco1 clean place-175 early-175 final-175 pin-file \
+        own-checks own-checks-eco1 eco1 views-eco1 proofs proofs-eco1 clean place-175 early-175 function-175 final-175 pin-file \
         views-175 own-checks-175
 
 # The test command of CI: the releases' checks and the grade's placement
-# side by side
+# and benches side by side
 test:
 	$(MAKE) -j 2 test-release test-grade
 
 test-release: function function-eco1 place early check
 
-test-grade: place-175 early-175
+test-grade: place-175 early-175 function-175
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/function
 
 # Release 1.2 sources: the frozen RTL, model, testbench and cases with the
-# patch of eco/ applied. Files whose content is unchanged keep their dates,
+# patch of eco/ applied, and the 175 MHz grade's bench made from its bench
+# by eco/bench_175.patch. Files whose content is unchanged keep their dates,
 # so that make does not synthesize again.
 ECO1_CONFIG = signoff/ldv_top_eco1.toml
 ECO1_SOURCE = build/eco1/source
@@ -29,6 +30,7 @@ eco1-source:
 	mkdir -p build/eco1/patched $(ECO1_SOURCE)
 	cp -r rtl model tb tests build/eco1/patched/
 	patch -d build/eco1/patched -p1 --forward --no-backup-if-mismatch < eco/release_1.2.patch
+	patch -s -d build/eco1/patched/tb -o ldv_tb_175.v ldv_tb.v < eco/bench_175.patch
 	rsync -r --checksum --delete build/eco1/patched/ $(ECO1_SOURCE)/
 
 function-eco1: eco1-source
@@ -51,6 +53,10 @@ place-175: eco1-source
 
 early-175: place-175
 	signoff run $(GRADE_CONFIG) --early $(GRADE_PLACED) -j $(JOBS) --out build/signoff/early_175
+
+# The grade's bench at 5.714 ns and the locked bench at 7.142 ns on its RTL
+function-175: eco1-source
+	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/function_175_bench
 
 final-175: eco1-source
 	$(MAKE) -C flow final-175 NUM_CORES=$(JOBS) ECO1_SOURCE=$(abspath $(ECO1_SOURCE))

@@ -28,7 +28,7 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 7.142,
+      "period_ns": 5.714,
       "target_ns": 5.714
     },
     {
@@ -52,7 +52,7 @@
   "bench": {
     "top": "ldv_tb",
     "files": [
-      "build/eco1/source/tb/ldv_tb.v"
+      "build/eco1/source/tb/ldv_tb_175.v"
     ],
     "inc": [],
     "data": [
