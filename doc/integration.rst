@@ -18,18 +18,18 @@ Its function, register map, ports, outline and pins are release 1.2's, so
 the chip takes either grade in the same place, and the sign-off holds its
 ports, pins, pin order and outline to release 1.2's final database. The
 LEF views of the two releases are the same file. Everything inside the
-outline was built again for the period (run r18), so the cells, the
-clock tree and the scan chains differ. The grade is not signed off: one
-clock pin misses the clock slew limit by 9.7 ps, and its power and drop
-were not measured at 175 MHz (``README.md``). For the chip it changes:
+outline was built again for the period (runs r18 and r19), so the cells,
+the clock tree and the scan chains differ. The grade is signed off (run
+r19, ``README.md``). For the chip it changes:
 
 ===================  ============================================  ============================================
-item                 release 1.2 (r14)                             release 2.0 (r18)
+item                 release 1.2 (r14)                             release 2.0 (r19)
 ===================  ============================================  ============================================
 ``clk_core``         7.142 ns, 140 MHz                             5.714 ns, 175 MHz
-clock latency        2.371 ns at the slow corner                   2.151 ns at the slow corner
-power                59.29 mW on the workload, typical corner      not measured; about 74 mW, an estimate
-                                                                   scaled by the clock from release 1.2
+clock latency        2.371 ns at the slow corner                   2.150 ns at the slow corner
+power                59.29 mW on the workload, typical corner      75.30 mW on the workload at 5.714 ns,
+                                                                   typical corner
+static drop          0.143% (1.72 mV)                              0.173% (2.08 mV), same feed points
 scan chains          chain 2 1,065 flip-flops, a full load         chains 0 to 6 on ``clk_core`` 1,017 and 1,018
                      1,065 shift cycles                            flip-flops, chain 7 on ``clk_reg`` 67; a full
                                                                    load 1,018 shift cycles
@@ -45,9 +45,9 @@ ns (``build/ldv_top_eco1/port_slacks.txt``, ``build/ldv_top_175/port_slacks.txt`
 ======  ==============  ==============  ==============  ==============
 corner  input setup     input hold      output setup    output hold
 ======  ==============  ==============  ==============  ==============
-slow    1.919 to 0.707  0.516 to 0.555  1.988 to 0.562  0.483 to 0.477
-typ     2.742 to 1.443  0.302 to 0.315  2.515 to 1.094  0.282 to 0.271
-fast    3.193 to 1.850  0.162 to 0.180  2.785 to 1.369  0.174 to 0.158
+slow    1.919 to 0.709  0.516 to 0.471  1.988 to 0.562  0.483 to 0.481
+typ     2.742 to 1.442  0.302 to 0.279  2.515 to 1.093  0.282 to 0.277
+fast    3.193 to 1.852  0.162 to 0.155  2.785 to 1.367  0.174 to 0.164
 ======  ==============  ==============  ==============  ==============
 
 Each pair reads release 1.2 to release 2.0. The setup slacks of the

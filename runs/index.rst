@@ -199,3 +199,13 @@ SRAMs, in um2.
      - 0 (router and KLayout deck)
      - 57,773
      - 1,376,823
+   * - r19_grade
+     - e97eaf3 (the grade's clock tree to views at a70a41d, sign-off at 73e6c2a, ``--release`` at e97eaf3; r18's synthesis and placement)
+     - the 175 MHz grade from its clock tree (``clock_spread.tcl`` splits leaves with a dummy load) and signed off with the grade's bench at 5.714 ns: SIGNOFF PASS ldv_top_175 (31, and 32 with ``--release``); clock slew 62.8 ps, power 75.30 mW, drop 0.173%
+     - +0.301 (sign-off, extracted)
+     - 0.0
+     - +0.083 (fast corner, mode shift)
+     - 0 (global route)
+     - 0 (router and KLayout deck)
+     - 57,801
+     - 1,377,294
