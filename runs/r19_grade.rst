@@ -210,7 +210,15 @@ own-checks-175`` beside it.
 
 Releases 1.1 and 1.2 were not built again: their databases are r18's,
 whose inputs did not change. Their sign-off ran again on that build at
-e97eaf3 (record below).
+e97eaf3 with ``--record``, side by side at 7 threads each (29 and 30
+minutes)::
+
+    SIGNOFF PASS ldv_top: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS ldv_top_eco1: 31 passed; not applicable: levels, faults, record
+
+and left ``runs/signoff.csv`` as it was: their rows are r18's (and r14's)
+to the digit. Their own checks were not run again; r18 ran them on the
+same layouts.
 
 A CI rehearsal (``.ci/run``, empty HOME) on a fresh clone of 73e6c2a
 passed in 13 minutes.

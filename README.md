@@ -37,7 +37,9 @@ bench's write schedule does not hold at any period under about 6.6 ns
 (`doc/plan.rst`, The grade's bench); the locked bench still runs on the
 grade's RTL at 7.142 ns. Release 2.0 stands at commit e97eaf3; its views
 are in `views/release_2.0/`. Releases 1.1 and 1.2 were signed off again
-on the same build at that commit (below).
+on the same build at that commit: `SIGNOFF PASS ldv_top: 30 passed` and
+`SIGNOFF PASS ldv_top_eco1: 31 passed`, with `runs/signoff.csv`
+unchanged.
 
 **Release 1.2 is signed off**, and run r18 rebuilt it and release 1.1
 from an empty `build/` with the same sign-off figures; `signoff run
