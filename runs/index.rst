@@ -209,3 +209,13 @@ SRAMs, in um2.
      - 0 (router and KLayout deck)
      - 57,801
      - 1,377,294
+   * - r20_clean
+     - a0e68ea
+     - the 175 MHz grade alone from an empty ``build/`` in a fresh clone (61 min at 8 threads): r19's figures and views byte for byte; SIGNOFF PASS ldv_top_175 (31, and 32 with ``--release``), own checks passed, ``runs/signoff.csv`` unchanged
+     - +0.301 (sign-off, extracted)
+     - 0.0
+     - +0.083 (fast corner, mode shift)
+     - 0 (global route)
+     - 0 (router and KLayout deck)
+     - 57,801
+     - 1,377,294

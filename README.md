@@ -39,7 +39,13 @@ grade's RTL at 7.142 ns. Release 2.0 stands at commit e97eaf3; its views
 are in `views/release_2.0/`. Releases 1.1 and 1.2 were signed off again
 on the same build at that commit: `SIGNOFF PASS ldv_top: 30 passed` and
 `SIGNOFF PASS ldv_top_eco1: 31 passed`, with `runs/signoff.csv`
-unchanged.
+unchanged. Run r20 (`runs/r20_clean.rst`) then built the grade alone from
+an empty `build/` in a fresh clone of a0e68ea (61 minutes at 8 threads):
+the same figures and views byte for byte, `SIGNOFF PASS ldv_top_175: 31
+passed` with `runs/signoff.csv` unchanged, every own check passing, and
+`--release` passing (32). A single `make signoff` of all three designs
+from an empty `build/` at the final commit was not run; r18 is that run,
+before r19's two changes.
 
 **Release 1.2 is signed off**, and run r18 rebuilt it and release 1.1
 from an empty `build/` with the same sign-off figures; `signoff run
@@ -65,7 +71,7 @@ sign-off configurations and the committed views of r14 stood.
 
 | release | commit | run | record |
 |---|---|---|---|
-| 2.0, the 175 MHz grade | e97eaf3 | r19 | `runs/r19_grade.rst` (and r18) |
+| 2.0, the 175 MHz grade | e97eaf3 | r19, r20 | `runs/r19_grade.rst`, `runs/r20_clean.rst` (and r18) |
 | 1.2 | 0c86a90 | r14 | `runs/r14_release.rst` |
 | 1.1 | fb4bc09 | r13 | `runs/r13_release.rst` |
 | 1.0 | d39c89b | r12 | `runs/r12_release.rst` |
