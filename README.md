@@ -33,7 +33,7 @@ its three open items: `flow/clock_spread.tcl` now splits a clock leaf that
 also drives a dummy load of the tree builder (clock slew 159.7 to
 62.8 ps), and the grade runs its own bench, `tb/ldv_tb_175.v`, made from
 the locked bench by `eco/bench_175.patch`, at 5.714 ns, since the locked
-bench's write schedule does not hold at any period under about 6.6 ns
+bench's write schedule does not hold at 6.5 ns and under
 (`doc/plan.rst`, The grade's bench); the locked bench still runs on the
 grade's RTL at 7.142 ns. Release 2.0 stands at commit e97eaf3; its views
 are in `views/release_2.0/`. Releases 1.1 and 1.2 were signed off again
