@@ -3,40 +3,36 @@ SIGNOFF_CONFIG = signoff/ldv_top.toml
 PLACED = build/ldv_top/placed.odb
 JOBS ?= 8
 
-.PHONY: test test-release test-grade function function-eco1 eco1-source place early check cases signoff final views \
-        own-checks own-checks-eco1 eco1 views-eco1 proofs proofs-eco1 clean place-175 early-175 function-175 final-175 pin-file \
-        views-175 own-checks-175
+.PHONY: test test-release test-grade function source place early check cases signoff final views \
+        own-checks proofs clean place-175 early-175 function-175 final-175 pin-file views-175 own-checks-175
 
-# The test command of CI: the releases' checks and the grade's placement
+# The test command of CI: the release's checks and the grade's placement
 # and benches side by side
 test:
 	$(MAKE) -j 2 test-release test-grade
 
-test-release: function function-eco1 place early check
+test-release: function place early check
 
 test-grade: place-175 early-175 function-175
 
-function:
+# Sources of both builds: rtl/, model/, tb/ and tests/ with the word
+# counters' patch applied (eco/release_1.2.patch, which the locked bench
+# and host case take as they are), and the 175 MHz grade's bench made from
+# the patched bench by eco/bench_175.patch. Files whose content is unchanged
+# keep their dates, so that make does not synthesize again.
+SOURCE = build/source
+source:
+	rm -rf build/patched
+	mkdir -p build/patched $(SOURCE)
+	cp -r rtl model tb tests build/patched/
+	patch -d build/patched -p1 --forward --no-backup-if-mismatch < eco/release_1.2.patch
+	patch -s -d build/patched/tb -o ldv_tb_175.v ldv_tb.v < eco/bench_175.patch
+	rsync -r --checksum --delete build/patched/ $(SOURCE)/
+
+function: source
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/function
 
-# Release 1.2 sources: the frozen RTL, model, testbench and cases with the
-# patch of eco/ applied, and the 175 MHz grade's bench made from its bench
-# by eco/bench_175.patch. Files whose content is unchanged keep their dates,
-# so that make does not synthesize again.
-ECO1_CONFIG = signoff/ldv_top_eco1.toml
-ECO1_SOURCE = build/eco1/source
-eco1-source:
-	rm -rf build/eco1/patched
-	mkdir -p build/eco1/patched $(ECO1_SOURCE)
-	cp -r rtl model tb tests build/eco1/patched/
-	patch -d build/eco1/patched -p1 --forward --no-backup-if-mismatch < eco/release_1.2.patch
-	patch -s -d build/eco1/patched/tb -o ldv_tb_175.v ldv_tb.v < eco/bench_175.patch
-	rsync -r --checksum --delete build/eco1/patched/ $(ECO1_SOURCE)/
-
-function-eco1: eco1-source
-	signoff run $(ECO1_CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/function_eco1
-
-place:
+place: source
 	$(MAKE) -C flow place NUM_CORES=$(JOBS)
 
 early: place
@@ -45,25 +41,25 @@ early: place
 check: place
 	$(MAKE) -C flow check
 
-# The 175 MHz grade: release 1.2's sources through its own flow variant
+# The 175 MHz grade: the same sources through its own flow variant
 GRADE_CONFIG = signoff/ldv_top_175.toml
 GRADE_PLACED = build/ldv_top_175/placed.odb
-place-175: eco1-source
-	$(MAKE) -C flow place-175 NUM_CORES=$(JOBS) ECO1_SOURCE=$(abspath $(ECO1_SOURCE))
+place-175: source
+	$(MAKE) -C flow place-175 NUM_CORES=$(JOBS)
 
 early-175: place-175
 	signoff run $(GRADE_CONFIG) --early $(GRADE_PLACED) -j $(JOBS) --out build/signoff/early_175
 
 # The grade's bench at 5.714 ns and the locked bench at 7.142 ns on its RTL
-function-175: eco1-source
+function-175: source
 	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/function_175_bench
 
-final-175: eco1-source
-	$(MAKE) -C flow final-175 NUM_CORES=$(JOBS) ECO1_SOURCE=$(abspath $(ECO1_SOURCE))
+final-175: source
+	$(MAKE) -C flow final-175 NUM_CORES=$(JOBS)
 
-# The grade's pins, regenerated from release 1.2's final database
-pin-file: eco1
-	ODB=$(ECO1_RESULTS)/6_final.odb OUT=flow/ldv_top_175.pins.tcl openroad -no_init -exit scripts/pin_file.tcl
+# The pins of both builds, as the 140 MHz final database has them
+pin-file: final
+	ODB=$(RESULTS)/6_final.odb OUT=flow/ldv_top.pins.tcl openroad -no_init -exit scripts/pin_file.tcl
 
 # Test cases, generated from the reference model
 cases:
@@ -73,30 +69,26 @@ cases:
 RESULTS = build/flow/results/ihp-sg13g2/ldv_top/eco
 FINAL_NETLIST = build/ldv_top/final.v
 
-# Releases 1.1 and 1.2 and the 175 MHz grade are signed off side by side,
-# and each run writes its figures to runs/signoff.csv (--record). The grade's
-# run reads release 1.2's final database as its frozen start. The own checks
+# The 140 MHz build and the 175 MHz grade are signed off side by side, and
+# each run writes its figures to runs/signoff.csv (--record). The grade's
+# run reads the 140 MHz final database as its frozen start. The own checks
 # run whatever the sign-off runs give, and the target fails if any of them
 # does.
-signoff: final views eco1 views-eco1 final-175 views-175
+signoff: final views final-175 views-175
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --record --out build/signoff/ldv_top > build/signoff_ldv_top.log 2>&1 & \
-	release_1_1=$$!; \
-	signoff run $(ECO1_CONFIG) -j $(JOBS) --record --out build/signoff/ldv_top_eco1 > build/signoff_ldv_top_eco1.log 2>&1 & \
-	release_1_2=$$!; \
+	release_140=$$!; \
 	signoff run $(GRADE_CONFIG) -j $(JOBS) --record --out build/signoff/ldv_top_175 > build/signoff_ldv_top_175.log 2>&1 & \
 	grade_175=$$!; \
-	wait $$release_1_1 || status=1; \
-	wait $$release_1_2 || status=1; \
+	wait $$release_140 || status=1; \
 	wait $$grade_175 || status=1; \
-	tail -3 build/signoff_ldv_top.log build/signoff_ldv_top_eco1.log build/signoff_ldv_top_175.log; \
+	tail -3 build/signoff_ldv_top.log build/signoff_ldv_top_175.log; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) own-checks-eco1 || status=1; \
 	$(MAKE) own-checks-175 || status=1; \
 	exit $$status
 
 # The routed database and its ECO, which writes the final database and GDS
-final:
+final: source
 	$(MAKE) -C flow eco NUM_CORES=$(JOBS)
 
 # Hand-off views from the final database. The sign-off run compares the
@@ -105,19 +97,6 @@ views: final
 	scripts/views/write_views.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds build/views
 
 $(FINAL_NETLIST): $(RESULTS)/6_final.odb
-	mkdir -p $(dir $@)
-	ODB=$< OUT=$@ openroad -no_init -exit scripts/write_netlist.tcl
-
-# Release 1.2, the functional ECO on release 1.1's final database
-ECO1_RESULTS = build/flow/results/ihp-sg13g2/ldv_top/eco1
-ECO1_NETLIST = build/ldv_top_eco1/final.v
-eco1: final eco1-source
-	$(MAKE) -C flow eco1 NUM_CORES=$(JOBS) ECO1_SOURCE=$(abspath $(ECO1_SOURCE))
-
-views-eco1: eco1
-	scripts/views/write_views.sh $(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.gds build/views_eco1
-
-$(ECO1_NETLIST): $(ECO1_RESULTS)/6_final.odb
 	mkdir -p $(dir $@)
 	ODB=$< OUT=$@ openroad -no_init -exit scripts/write_netlist.tcl
 
@@ -158,15 +137,9 @@ own-checks: $(FINAL_NETLIST)
 	$(MAKE) -C flow check
 	$(call own_checks,$(RESULTS),build/signoff/ldv_top,build/views,build/ldv_top,ldv_top)
 
-# The frozen exceptions in signoff/ must be those of the ECO just built.
-own-checks-eco1: $(ECO1_NETLIST)
-	python3 scripts/frozen_except.py $(ECO1_RESULTS)/5_0_swept.txt build/ldv_top_eco1/frozen.toml
-	cmp build/ldv_top_eco1/frozen.toml signoff/ldv_top_eco1.frozen.toml
-	$(call own_checks,$(ECO1_RESULTS),build/signoff/ldv_top_eco1,build/views_eco1,build/ldv_top_eco1,ldv_top)
-
-# Release 2.0, the 175 MHz grade of release 1.2: views and own checks of its
-# final database, with the grade's mode constraints. The floorplan and scan
-# targets are judged on the grade's own placement and flow settings.
+# The 175 MHz grade: views and own checks of its final database, with the
+# grade's mode constraints. The floorplan and scan targets are judged on the
+# grade's own placement and flow settings.
 GRADE_RESULTS = build/flow/results/ihp-sg13g2/ldv_top/eco175
 GRADE_NETLIST = build/ldv_top_175/final.v
 
@@ -185,13 +158,9 @@ own-checks-175: $(GRADE_NETLIST)
 	openroad -no_init -threads 2 -exit scripts/reset_arrival.tcl
 
 # Proofs in formal/, outside CI: the surviving mutants and the hold of the
-# request words, on release 1.1's RTL and on release 1.2's, which the 175 MHz
-# grade builds
-proofs:
-	formal/run.sh $(abspath build/formal)
-
-proofs-eco1: eco1-source
-	formal/run.sh $(abspath build/formal_eco1) $(abspath $(ECO1_SOURCE)/rtl)
+# request words, on the RTL that both builds take
+proofs: source
+	formal/run.sh $(abspath build/formal) $(abspath $(SOURCE)/rtl)
 
 clean:
-	rm -rf build/flow build/ldv_top build/ldv_top_eco1 build/ldv_top_175 build/eco1 build/signoff build/formal build/formal_eco1
+	rm -rf build/flow build/ldv_top build/ldv_top_175 build/patched build/source build/signoff build/formal

@@ -97,55 +97,10 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_INPUTS)
 clean:
 	rm -rf $(WORK_HOME) $(PLACED)
 
-# Release 1.2: functional ECO on the release 1.1 database
-# The patched RTL (build/eco1/source, from eco/) is synthesized as its own
-# variant, the cones of the new and changed registers are copied into the
-# release 1.1 final database (eco1_patch.tcl), and the result goes through
-# the timing ECO as release 1.1's route did.
-ECO1_SOURCE ?= $(ROOT)/build/eco1/source
-ECO1_VARIANT = eco1
-ECO1_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/ldv_top/$(ECO1_VARIANT)
-ECO1_LOGS = $(WORK_HOME)/logs/ihp-sg13g2/ldv_top/$(ECO1_VARIANT)
-ECO1_LIBS = $(shell $(ORFS) -s print-LIB_FILES | sed -n 's/^LIB_FILES: //p')
-ECO1_ORFS = $(ORFS) FLOW_VARIANT=$(ECO1_VARIANT)
-
-.PHONY: eco1-synth eco1
-eco1-synth:
-	TMPDIR=/tmp $(ECO1_ORFS) RTL_DIR=$(ECO1_SOURCE)/rtl synth
-
-$(ECO1_RESULTS)/5_0_cones.tcl: $(ECO1_RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.v $(ROOT)/scripts/eco_cones.py $(ROOT)/eco/changed_registers.txt
-	yosys -q -p "read_liberty -lib $(ECO1_LIBS); read_verilog $(RESULTS)/1_2_yosys.v; write_json $(ECO1_RESULTS)/5_0_start.json"
-	yosys -q -p "read_liberty -lib $(ECO1_LIBS); read_verilog $(ECO1_RESULTS)/1_2_yosys.v; write_json $(ECO1_RESULTS)/5_0_patched.json"
-	python3 $(ROOT)/scripts/eco_cones.py --start $(ECO1_RESULTS)/5_0_start.json --patched $(ECO1_RESULTS)/5_0_patched.json \
-	    --changed $(ROOT)/eco/changed_registers.txt --out $@
-
-ECO1_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO1_RESULTS)/5_0_cones.tcl \
-              $(addprefix $(ROOT)/flow/,eco1_patch.tcl eco1_antennas.tcl eco.tcl eco_extract.tcl eco_report.tcl eco_fanout.tcl \
-                                        layer_rc.tcl global_route_layers.tcl config.mk)
-eco1: eco eco1-synth
-	$(MAKE) $(ECO1_RESULTS)/5_0_cones.tcl
-	$(MAKE) $(ECO1_RESULTS)/6_final.odb
-
-$(ECO1_RESULTS)/6_final.odb: $(ECO1_INPUTS)
-	cp $(ECO_RESULTS)/6_final.odb $(ECO1_RESULTS)/5_0_start.odb
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/5_0_start.sdc
-	$(ECO1_ORFS) RUN_SCRIPT=$(ROOT)/flow/eco1_patch.tcl RUN_LOG_NAME_STEM=5_0_eco1_patch \
-	    ECO1_CONES=$(ECO1_RESULTS)/5_0_cones.tcl run
-	$(ECO1_ORFS) RUN_SCRIPT=$(ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
-	    ECO_EXTRACT_DB=5_route.odb ECO_EXTRACT_STEM=5_4_eco_input run
-	$(ECO1_ORFS) RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco MAX_REPAIR_ANTENNAS_ITER_DRT=0 run
-	$(ECO1_ORFS) RUN_SCRIPT=$(ROOT)/flow/eco1_antennas.tcl RUN_LOG_NAME_STEM=5_7_eco1_antennas run
-	$(ECO1_ORFS) do-6_report do-gds
-	$(ECO1_ORFS) RUN_SCRIPT=$(ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_report \
-	    ECO_EXTRACT_DB=6_1_fill.odb ECO_EXTRACT_STEM=5_5_eco_output ECO_EXTRACT_REPORT=1 run
-	BEFORE=$(ECO1_RESULTS)/5_0_start.odb AFTER=$(ECO1_RESULTS)/6_final.odb \
-	    openroad -python -exit $(ROOT)/scripts/wire_diff.py | tee $(ECO1_LOGS)/5_6_eco_wires.log
-	grep -q "^WIRES: nets routed again" $(ECO1_LOGS)/5_6_eco_wires.log
-
-# The 175 MHz grade (release 2.0): release 1.2's RTL through every stage as
-# variant g175 with its own configuration, then a timing ECO as eco175.
+# The 175 MHz grade: the same RTL through every stage as variant g175 with
+# its own configuration, then a timing ECO as eco175.
 GRADE_ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config_175.mk \
-             WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=g175 RTL_DIR=$(ECO1_SOURCE)/rtl
+             WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=g175
 GRADE_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/ldv_top/g175
 GRADE_PLACED ?= $(ROOT)/build/ldv_top_175/placed.odb
 

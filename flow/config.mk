@@ -1,6 +1,7 @@
 # ORFS configuration for ldv_top on IHP SG13G2
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-RTL_DIR ?= $(abspath $(FLOW_DIR)/../rtl)
+# The sources with the word counters' patch applied (make source)
+RTL_DIR ?= $(abspath $(FLOW_DIR)/../build/source/rtl)
 
 export PLATFORM = ihp-sg13g2
 export DESIGN_NAME = ldv_top
@@ -81,6 +82,11 @@ export GPL_TIMING_DRIVEN = 0
 # in front of each SRAM's pin halo, and held there through global placement.
 export SRAM_STRIP_DEPTH = 40
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/global_place_pre.tcl
+# Pins stay where release 1.2 has them (scripts/pin_file.tcl), so that each
+# build drops into the chip in the same place. The place stage forgets
+# FOOTPRINT_TCL and places pins anyway, so the file moves them back ahead
+# of global placement.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/ldv_top.pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl

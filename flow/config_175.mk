@@ -1,7 +1,6 @@
-# ORFS configuration of the 175 MHz grade (release 2.0): release 1.2's RTL
-# with the release flow, changed where the period asks for it.
+# ORFS configuration of the 175 MHz grade: the 140 MHz build's RTL and flow,
+# changed where the period asks for it.
 GRADE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-RTL_DIR ?= $(abspath $(GRADE_DIR)/../build/eco1/source/rtl)
 include $(GRADE_DIR)/config.mk
 
 export SDC_FILE = $(FLOW_DIR)/ldv_top_175.flow.sdc
@@ -9,11 +8,6 @@ export LDV_FLOW_SDC = $(SDC_FILE)
 
 # synthesis
 export ABC_CLOCK_PERIOD_IN_PS = 5714
-
-# Pins stay where release 1.2 has them (scripts/pin_file.tcl). The place
-# stage forgets FOOTPRINT_TCL and places pins anyway, so the file moves them
-# back ahead of global placement.
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/ldv_top_175.pins.tcl
 
 # placement
 # Timing-driven placement, the core reset as a tree of its own

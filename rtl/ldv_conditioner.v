@@ -46,7 +46,7 @@ module ldv_conditioner (
     wire signed [11:0] scaled_x  = {{2{smp_x[7]}}, smp_x, 2'b00};
     wire signed [11:0] error     = scaled_x - {dc_base[18], dc_base[18:8]};
     wire               too_high  = ~error[11] & (error[10:9] != 2'b00);
-    wire               too_low   = error[11] & (error[10:9] != 2'b11);
+    wire               too_low   = error[11] & ((error[10:9] != 2'b11) | (error[8:0] == 9'd0));
 
     // burst threshold
     wire        was_open  = burst_open & ~end_run_start;

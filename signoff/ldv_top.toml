@@ -1,3 +1,5 @@
+# Release 1.3 at 140 MHz: the word counters and the mended conditioner,
+# laid out anew
 include = ["signoff/ldv_top.limits.toml", "signoff/ldv_top.sources.toml"]
 design = "design.json"
 patience = 4
@@ -23,6 +25,14 @@ sdc = ["flow/ldv_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/ldv_top.shift.sdc"]
+
+# The word counters pass 65,535 only after a million clk_core cycles each,
+# which gate-level simulation cannot afford, so their saturation has a
+# bench of its own, run on the RTL.
+[[extra_bench]]
+top = "ldv_count_tb"
+files = ["build/source/tb/ldv_count_tb.v"]
+plusargs = ["+counter=measured", "+counter=predicted", "+counter=dropout"]
 
 # The register port request and acknowledge levels cross through ldv_sync.
 [[crossing]]

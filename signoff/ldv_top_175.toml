@@ -1,7 +1,7 @@
-# Release 2.0: release 1.2 closed with clk_core at 175 MHz
+# Release 2.1: release 1.3's RTL closed with clk_core at 175 MHz
 include = ["signoff/ldv_top_175.limits.toml", "signoff/ldv_top.sources.toml"]
 # The locked bench (tb/ldv_tb.v) fails at any clk_core period of 6.5 ns
-# and under on release 1.2's unchanged RTL (r16, r19): its writes reach the
+# and under on the unchanged RTL (runs r16, r19): its writes reach the
 # core up to two clk_reg periods after their target cycle, past the end of
 # their block at 5.714 ns. The grade's bench, tb/ldv_tb_175.v, is made from
 # it by eco/bench_175.patch, which gives the reason: it moves each write's
@@ -37,8 +37,8 @@ sdc = ["flow/ldv_top_175.shift.sdc"]
 # first +period_ns on the command line is the one the bench reads.
 [[extra_bench]]
 top = "ldv_tb"
-files = ["build/eco1/source/tb/ldv_tb.v"]
-plusargs = ["+case=workload +period_ns=7.142", "+case=host +period_ns=7.142", "+case=reconfig +period_ns=7.142", "+case=edges +period_ns=7.142", "+case=capture +period_ns=7.142", "+case=disable +period_ns=7.142", "+case=reset_core +period_ns=7.142", "+case=reset_reg +period_ns=7.142", "+case=reset_both +period_ns=7.142"]
+files = ["build/source/tb/ldv_tb.v"]
+plusargs = ["+case=workload +period_ns=7.142", "+case=host +period_ns=7.142", "+case=reconfig +period_ns=7.142", "+case=edges +period_ns=7.142", "+case=capture +period_ns=7.142", "+case=disable +period_ns=7.142", "+case=reset_core +period_ns=7.142", "+case=reset_reg +period_ns=7.142", "+case=reset_both +period_ns=7.142", "+case=clip +period_ns=7.142"]
 
 # The register port request and acknowledge levels cross through ldv_sync.
 # The word counters pass 65,535 only after a million clk_core cycles each,
@@ -46,7 +46,7 @@ plusargs = ["+case=workload +period_ns=7.142", "+case=host +period_ns=7.142", "+
 # bench of its own, run on the RTL.
 [[extra_bench]]
 top = "ldv_count_tb"
-files = ["build/eco1/source/tb/ldv_count_tb.v"]
+files = ["build/source/tb/ldv_count_tb.v"]
 plusargs = ["+counter=measured", "+counter=predicted", "+counter=dropout"]
 
 [[crossing]]
@@ -78,22 +78,22 @@ what = "unread_input"
 names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no writable register is wider than 16 bits, so the upper half of the write data is never read"
 
-# Hand-off views of release 2.0, committed from make views-175
+# Hand-off views of the grade, committed from make views-175
 [[rebuilt]]
-committed = "views/release_2.0/ldv_top.lef"
+committed = "views/grade_175/ldv_top.lef"
 built = "build/views_175/ldv_top.lef"
 
 [[rebuilt]]
-committed = "views/release_2.0/ldv_top_*.lib"
+committed = "views/grade_175/ldv_top_*.lib"
 built = "build/views_175/ldv_top_*.lib"
 
 [[rebuilt]]
-committed = "views/release_2.0/ldv_top.*.sdc"
+committed = "views/grade_175/ldv_top.*.sdc"
 built = "build/views_175/ldv_top.*.sdc"
 
-# The chip takes either grade in the same place, so the grade keeps release
-# 1.2's outline, ports and pins. Everything inside is built anew.
+# The chip takes either grade in the same place, so the grade keeps the
+# 140 MHz build's outline, ports and pins. Everything inside is built anew.
 [frozen]
-start = "build/flow/results/ihp-sg13g2/ldv_top/eco1/6_final.odb"
+start = "build/flow/results/ihp-sg13g2/ldv_top/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the 175 MHz grade drops into the chip in release 1.2's place, with the same outline and pins"
+reason = "the 175 MHz grade drops into the chip in the 140 MHz build's place, with the same outline and pins"
