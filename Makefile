@@ -18,16 +18,18 @@ test-grade: place-175 early-175 function-175
 # Sources of both builds: rtl/, model/, tb/ and tests/ with the word
 # counters' patch applied (eco/release_1.2.patch, which the locked bench
 # and host case take as they are), and the 175 MHz grade's bench made from
-# the patched bench by eco/bench_175.patch. Files whose content is unchanged
-# keep their dates, so that make does not synthesize again.
-SOURCE = build/source
+# the patched bench by eco/bench_175.patch. The patched bench reads its
+# cases from build/eco1/source/tests/cases, so the copy stands there. Files
+# whose content is unchanged keep their dates, so that make does not
+# synthesize again.
+SOURCE = build/eco1/source
 source:
-	rm -rf build/patched
-	mkdir -p build/patched $(SOURCE)
-	cp -r rtl model tb tests build/patched/
-	patch -d build/patched -p1 --forward --no-backup-if-mismatch < eco/release_1.2.patch
-	patch -s -d build/patched/tb -o ldv_tb_175.v ldv_tb.v < eco/bench_175.patch
-	rsync -r --checksum --delete build/patched/ $(SOURCE)/
+	rm -rf build/eco1/patched
+	mkdir -p build/eco1/patched $(SOURCE)
+	cp -r rtl model tb tests build/eco1/patched/
+	patch -d build/eco1/patched -p1 --forward --no-backup-if-mismatch < eco/release_1.2.patch
+	patch -s -d build/eco1/patched/tb -o ldv_tb_175.v ldv_tb.v < eco/bench_175.patch
+	rsync -r --checksum --delete build/eco1/patched/ $(SOURCE)/
 
 function: source
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/function
@@ -163,4 +165,4 @@ proofs: source
 	formal/run.sh $(abspath build/formal) $(abspath $(SOURCE)/rtl)
 
 clean:
-	rm -rf build/flow build/ldv_top build/ldv_top_175 build/patched build/source build/signoff build/formal
+	rm -rf build/flow build/ldv_top build/ldv_top_175 build/eco1 build/signoff build/formal

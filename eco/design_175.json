@@ -1,28 +1,28 @@
 {
   "top": "ldv_top",
   "files": [
-    "build/source/rtl/ldv_sync.v",
-    "build/source/rtl/ldv_reset_sync.v",
-    "build/source/rtl/ldv_clock_gate.v",
-    "build/source/rtl/ldv_sram_256x32.v",
-    "build/source/rtl/ldv_sram_256x64.v",
-    "build/source/rtl/ldv_input.v",
-    "build/source/rtl/ldv_conditioner.v",
-    "build/source/rtl/ldv_window.v",
-    "build/source/rtl/ldv_twiddle.v",
-    "build/source/rtl/ldv_bin.v",
-    "build/source/rtl/ldv_bank.v",
-    "build/source/rtl/ldv_peak.v",
-    "build/source/rtl/ldv_interp.v",
-    "build/source/rtl/ldv_zero_cross.v",
-    "build/source/rtl/ldv_agree.v",
-    "build/source/rtl/ldv_velocity.v",
-    "build/source/rtl/ldv_output.v",
-    "build/source/rtl/ldv_capture.v",
-    "build/source/rtl/ldv_log.v",
-    "build/source/rtl/ldv_regs.v",
-    "build/source/rtl/ldv_host_port.v",
-    "build/source/rtl/ldv_top.v"
+    "build/eco1/source/rtl/ldv_sync.v",
+    "build/eco1/source/rtl/ldv_reset_sync.v",
+    "build/eco1/source/rtl/ldv_clock_gate.v",
+    "build/eco1/source/rtl/ldv_sram_256x32.v",
+    "build/eco1/source/rtl/ldv_sram_256x64.v",
+    "build/eco1/source/rtl/ldv_input.v",
+    "build/eco1/source/rtl/ldv_conditioner.v",
+    "build/eco1/source/rtl/ldv_window.v",
+    "build/eco1/source/rtl/ldv_twiddle.v",
+    "build/eco1/source/rtl/ldv_bin.v",
+    "build/eco1/source/rtl/ldv_bank.v",
+    "build/eco1/source/rtl/ldv_peak.v",
+    "build/eco1/source/rtl/ldv_interp.v",
+    "build/eco1/source/rtl/ldv_zero_cross.v",
+    "build/eco1/source/rtl/ldv_agree.v",
+    "build/eco1/source/rtl/ldv_velocity.v",
+    "build/eco1/source/rtl/ldv_output.v",
+    "build/eco1/source/rtl/ldv_capture.v",
+    "build/eco1/source/rtl/ldv_log.v",
+    "build/eco1/source/rtl/ldv_regs.v",
+    "build/eco1/source/rtl/ldv_host_port.v",
+    "build/eco1/source/rtl/ldv_top.v"
   ],
   "inc": [],
   "clocks": [
@@ -52,11 +52,11 @@
   "bench": {
     "top": "ldv_tb",
     "files": [
-      "build/source/tb/ldv_tb_175.v"
+      "build/eco1/source/tb/ldv_tb_175.v"
     ],
     "inc": [],
     "data": [
-      "build/source/tests/cases"
+      "build/eco1/source/tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -74,7 +74,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/source/model/ldv_model.py",
+  "model": "build/eco1/source/model/ldv_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist"

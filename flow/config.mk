@@ -1,7 +1,7 @@
 # ORFS configuration for ldv_top on IHP SG13G2
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 # The sources with the word counters' patch applied (make source)
-RTL_DIR ?= $(abspath $(FLOW_DIR)/../build/source/rtl)
+RTL_DIR ?= $(abspath $(FLOW_DIR)/../build/eco1/source/rtl)
 
 export PLATFORM = ihp-sg13g2
 export DESIGN_NAME = ldv_top

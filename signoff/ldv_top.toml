@@ -31,7 +31,7 @@ sdc = ["flow/ldv_top.shift.sdc"]
 # bench of its own, run on the RTL.
 [[extra_bench]]
 top = "ldv_count_tb"
-files = ["build/source/tb/ldv_count_tb.v"]
+files = ["build/eco1/source/tb/ldv_count_tb.v"]
 plusargs = ["+counter=measured", "+counter=predicted", "+counter=dropout"]
 
 # The register port request and acknowledge levels cross through ldv_sync.

@@ -37,7 +37,7 @@ sdc = ["flow/ldv_top_175.shift.sdc"]
 # first +period_ns on the command line is the one the bench reads.
 [[extra_bench]]
 top = "ldv_tb"
-files = ["build/source/tb/ldv_tb.v"]
+files = ["build/eco1/source/tb/ldv_tb.v"]
 plusargs = ["+case=workload +period_ns=7.142", "+case=host +period_ns=7.142", "+case=reconfig +period_ns=7.142", "+case=edges +period_ns=7.142", "+case=capture +period_ns=7.142", "+case=disable +period_ns=7.142", "+case=reset_core +period_ns=7.142", "+case=reset_reg +period_ns=7.142", "+case=reset_both +period_ns=7.142", "+case=clip +period_ns=7.142"]
 
 # The register port request and acknowledge levels cross through ldv_sync.
@@ -46,7 +46,7 @@ plusargs = ["+case=workload +period_ns=7.142", "+case=host +period_ns=7.142", "+
 # bench of its own, run on the RTL.
 [[extra_bench]]
 top = "ldv_count_tb"
-files = ["build/source/tb/ldv_count_tb.v"]
+files = ["build/eco1/source/tb/ldv_count_tb.v"]
 plusargs = ["+counter=measured", "+counter=predicted", "+counter=dropout"]
 
 [[crossing]]
