@@ -648,8 +648,70 @@ def log_case(bin_count):
     return case
 
 
+def clip_case(bin_count):
+    case = Case("clip", bin_count,
+                "A clipped tone driven to -128 where dc >>> 8 is zero, so that e = -512 falls in "
+                "measured blocks, then blocks whose energy reaches OPEN_THRESHOLD only if each "
+                "such sample counts 511.")
+    start = case.configure([(m.FIRST_BIN, 2), (m.TOLERANCE, 4095), (m.LENGTH_SHIFT, 9)],
+                           m.CTRL_ENABLE | m.CTRL_CAPTURE_HOLD)
+    stop = start + 24
+    pattern = stop + 5
+    last = pattern + 3
+    open_threshold = 8104
+    case.write_at(start + 4, m.OPEN_THRESHOLD, open_threshold)
+    case.write_at(stop - 1, m.CLOSE_THRESHOLD, 8191)
+    case.write_at(last, m.CTRL, m.CTRL_CAPTURE_HOLD)
+    signal = Signal(last + 1, seed=904)
+    signal.tone(m.BLOCK * start, m.BLOCK * stop, 10.6, 131.0)
+    samples = signal.quantize()
+
+    # Samples are chosen against the DC filter as the model runs it from the
+    # run start. The tone's last four blocks stay clear of e = -512, so that
+    # the predicted words after it carry an exact velocity. The quiet blocks
+    # before the alternating pattern keep y >= 0, because TOLERANCE 4095
+    # would pass a pattern block whose window held other crossings.
+    conditioner = m.Conditioner()
+    saturated = []
+    for n in range(m.BLOCK * start, len(samples)):
+        x = m.to_signed(samples[n], 8)
+        shift = conditioner.dc >> 8
+        if n < m.BLOCK * (stop - 4):
+            if x <= -110 and shift == 0:
+                x = -128
+        elif n < m.BLOCK * stop:
+            if 4 * x - shift == -512:
+                x += 1
+        elif m.BLOCK * pattern <= n < m.BLOCK * last and shift == 0:
+            x = -128
+        else:
+            x = max(-128, min(127, (255 - conditioner.dc + shift) // 4))
+        if 4 * x - shift == -512:
+            saturated.append(n)
+        conditioner.sample(x)
+        samples[n] = x & 0xFF
+    model = case.run(samples, last)
+
+    # e = -512 in the windows of measured blocks
+    measured = [b for b in model.blocks if b.word is not None and b.kind == "measured"]
+    assert [b.index for b in measured] == list(range(start + 3, stop))
+    windowed = [n for n in saturated
+                if any(0 <= m.BLOCK * b.index + m.BLOCK - 1 - n < m.WINDOW for b in measured)]
+    assert len(windowed) >= 32, len(windowed)
+
+    # pattern blocks that open only with e = -512 counted as 511
+    for block in model.blocks[pattern:last:2]:
+        count = sum(1 for n in saturated if n // m.BLOCK == block.index)
+        assert block.open and block.kind == "dropout", block.index
+        assert block.energy - 511 * count < open_threshold <= block.energy, block.energy
+
+    case.read_registers()
+    case.read_log(case.settled_records(m.LOG_RECORDS))
+    return case
+
+
 CASES = [workload_case, host_case, reconfig_case, edges_case, capture_case, disable_case,
-         ring_case, log_case]
+         ring_case, log_case, clip_case]
 
 
 def main():
