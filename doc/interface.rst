@@ -55,6 +55,14 @@ and raises an acknowledge level, which returns through another two-flop
 synchronizer. ``reg_ack`` follows it. A transfer takes about nine
 ``clk_reg`` cycles. ``reg_rdata`` is 0 after a write.
 
+The core performs a register access at the third ``clk_core`` edge after
+the ``clk_reg`` edge that registers ``reg_req``, or at the fourth when the
+first ``clk_core`` edge comes too close to it for the synchronizer. That
+edge decides which block takes a write (Address map). A capture or log read
+is handed to its unit at the same edge and reads the SRAM once it is free,
+at the second edge after it, or at the third when a write takes that edge.
+Reads of log words 1 to 3 use the holding register and wait for nothing.
+
 Address map
 -----------
 
@@ -75,8 +83,11 @@ address        name                 type  contents
 ``0x006``      ``FRINGE``           rw    15:0 fringe constant
 ``0x007``      ``GAP_LIMIT``        rw    7:0 blocks carried as predicted
 ``0x008``      ``LENGTH_SHIFT``     rw    5:0 length quantum is 2^LENGTH_SHIFT
-``0x010``      ``STATUS``           ro    0 enabled, 1 burst open, 2 capture stopped,
-                                          3 log stopped, 4 capture wrapped, 5 log wrapped
+``0x010``      ``STATUS``           ro    0 ENABLE of the newest block taken
+                                          (``CTRL.ENABLE`` as snapshotted at the
+                                          last block start), 1 burst open,
+                                          2 capture stopped, 3 log stopped,
+                                          4 capture wrapped, 5 log wrapped
 ``0x011``      ``LENGTH_LOW``       ro    31:0 of ``LENGTH``; a read latches 47:32
 ``0x012``      ``LENGTH_HIGH``      ro    15:0 the bits 47:32 latched by ``LENGTH_LOW``
 ``0x013``      ``LAST_WORD``        ro    the last velocity word
@@ -101,7 +112,40 @@ Reset values are 0, but for ``OPEN_THRESHOLD`` 2048, ``CLOSE_THRESHOLD``
 
 Settings are snapshotted at the start of every block (``plan.rst``), so a
 write is used from the first block that starts after the core performs it.
-A read of a setting returns the value last written.
+A write performed at the edge that registers a block's first sample is
+first used by the block after it. A read of a setting returns the value
+last written.
+
+The status registers change at the ``clk_core`` edges below. The edges of
+a block count as in the pipeline table (``plan.rst``, Pipeline), from the
+edge that registers the block's last sample, so the block's word is
+presented at edge 35. Block ``t`` of the capture rules (``plan.rst``,
+Capture) has its first sample registered at edge ``16 t``, counted from the
+first block after the core reset. A read that the core performs at one of
+these edges returns the value before it, as for the word counters.
+
+=========================================  ==========================================
+register                                   changes at
+=========================================  ==========================================
+``STATUS`` bit 0, ENABLE                   the edge that registers a block's first
+                                           sample
+``STATUS`` bit 1, burst open               edge 4 of every enabled block
+``STATUS`` bit 2, capture stopped          ``16 t + 129``, at the end of the cycle in
+                                           which block ``t`` leaves the capture delay
+``STATUS`` bit 3, log stopped              edge 33 of every block that gives a word
+``STATUS`` bit 4, capture wrapped          with ``CAPTURE_POINTER``, as it wraps to 0
+``STATUS`` bit 5, log wrapped              with ``LOG_POINTER``, as it wraps to 0
+``LENGTH``, ``LAST_WORD``, ``WORD_COUNT``  edge 32 of every block that gives a word
+``CAPTURE_POINTER``                        ``16 t + 132``, ``+ 136``, ``+ 140`` and
+                                           ``+ 144`` for the four words of a written
+                                           block ``t``
+``LOG_POINTER``                            edge 34 of every block whose record is
+                                           written
+=========================================  ==========================================
+
+So ``LAST_WORD`` and ``WORD_COUNT`` change when the word is formed, three
+edges before the edge that presents it, and during those three edges a read
+returns a word, or a count, that has not yet appeared at ``vel_word``.
 
 Word counters
 -------------
@@ -178,6 +222,13 @@ A reset of one domain alone:
     may drop during the reset, as the handshake would do anyway. While the
     reset lasts no access is performed and no sample is taken. A request
     that is pending when the reset ends is performed then, once.
+
+    The SRAMs are not cleared. A kept block that is being written to the
+    capture ring when the reset acts may be left partly written, with one
+    to three of its four words in the ring. A log record is written whole,
+    in one cycle, at the edge before the one that presents its word. So a
+    reset that acts from that edge or from the presenting edge leaves the
+    record of a word that never appears at ``vel_word``.
 
 ``rst_reg_n``
     Clears the port's registers, its request level included, and

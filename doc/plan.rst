@@ -210,6 +210,17 @@ The estimate of block ``b`` is *valid* when all of these hold:
   any cross-multiplied test),
 * the two estimates agree.
 
+Note that the reset ``TOLERANCE`` of 64 (0.25 bin) is tighter than the two
+estimates agree on a clean tone. Computed with the model for tones of
+amplitude 100 from 5 to 9 bins, in steps of 0.005 bin at 16 starting phases,
+over the 32 full windows of a run that starts with the tone (``FIRST_BIN``
+2, ``BIN_COUNT`` 12), the fraction leaves ``F`` up to 0.28 bin (72/256) off
+the tone, and the zero-crossing frequency is up to 0.16 bin off. A
+``TOLERANCE`` of 102 makes every one of those blocks valid, while 64
+rejects 14% of them. A tone at 7.40 bins, for example, gives ``F`` from
+7.141 to 7.234 bins and is valid in 12 to 17 of its 32 windows at 64,
+depending on its phase.
+
 Velocity unit
 -------------
 
@@ -223,7 +234,8 @@ For every block the velocity unit computes
 
 ``BRAGG_SHIFT`` (15 bits) is the Bragg-cell shift in 1/256 of a bin and
 ``FRINGE`` (16 bits) the fringe constant, so ``v`` is rounded half away from
-zero. The sign of ``fd`` is the direction of travel.
+zero. The sign of the word velocity is the direction of travel (bit 20), so
+a velocity that rounds to 0 reads as positive.
 
 Dropouts are carried by holding the last measured velocity. The history is
 ``last_v``, a flag ``have_last`` and a gap counter ``gap``:
@@ -295,11 +307,12 @@ registered at cycle ``16 t``, leaves the delay at cycle ``16 t + 128``. The
 verdict of block ``t + 5`` is known from cycle ``16 t + 121`` and that of
 ``t + 6`` only from ``16 t + 137``, so the lookahead is exactly five blocks.
 Block ``t`` of a burst is *kept* when some block ``t'`` of the same burst
-with ``t' <= t + 5`` has a valid estimate. The delay line keeps running
-until the last enabled sample has left it.
-A kept block is written as four words at the write pointer, which then
-advances by four and wraps. Nothing else is written, so kept data is only
-ever overwritten, oldest first, by later kept blocks.
+with ``t' <= t + 5`` has a valid estimate. The delay line shifts one word
+every four cycles, whether the block in it is enabled or not.
+A kept block is written as four words, one every four cycles. Each word goes
+to the write pointer, which advances by one with each word written and wraps
+from 1023 to 0. Nothing else is written, so kept data is only ever
+overwritten, oldest first, by later kept blocks.
 
 The hold bit ``CTRL.CAPTURE_HOLD`` is a setting like the others, taken with
 each block. For a block taken with the hold set:
@@ -314,12 +327,18 @@ each block. For a block taken with the hold set:
 A burst ends at a run boundary, but not at a ``FIRST_BIN`` restart.
 
 Once stopped, nothing is written and ``STATUS.CAPTURE_STOPPED`` is 1, until
-a block taken with the hold cleared leaves the delay. Both edges of
+a block taken with the hold cleared leaves the delay. The hold decision is
+taken for every block in time, disabled blocks included, in the cycle in
+which the block leaves the delay. A disabled block is never written, so a
+hold set while ``CTRL.ENABLE`` is clear stops capture, and a hold cleared
+while it is clear releases the stop. Both edges of
 ``CAPTURE_STOPPED`` come when the deciding block leaves the delay, up to 144
 cycles after the write that set or cleared the hold, so the host waits for
 the bit before it reads a stopped ring. ``CAPTURE_POINTER`` always gives
-the next word to be written. ``STATUS.CAPTURE_WRAPPED`` is set when the
-pointer wraps from 1020 to 0 and is cleared only by a core reset.
+the next word to be written, so a read while a block is being written can
+return a value that is not a multiple of four (0x0E1, for example).
+``STATUS.CAPTURE_WRAPPED`` is set when the pointer wraps from 1023 to 0 and
+is cleared only by a core reset.
 
 Log
 ---
