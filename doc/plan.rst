@@ -662,26 +662,29 @@ is +0.184 ns and hold +0.115 ns (``runs/r14_release.rst``).
 The 175 MHz grade
 -----------------
 
-Release 2.0 is a speed grade of release 1.2. It has the same function,
-ports, outline and pins, and closes ``clk_core`` at 175 MHz (5.714 ns) at
-the slow corner. Every other target stays as this document gives it, and
-the grade is a level of its own, ``ldv_top_175``, with its own SDC of each
-mode (``flow/ldv_top_175.func.sdc``, ``flow/ldv_top_175.shift.sdc``),
-built beside releases 1.1 and 1.2. Figures for release 1.2 at the new
+The grade (release 2.1) has the function, ports, outline and pins of the
+140 MHz build and closes ``clk_core`` at 175 MHz (5.714 ns) at the slow
+corner. Every other target stays as this document gives it, and the grade
+is a level of its own, ``ldv_top_175``, with its own SDC of each mode
+(``flow/ldv_top_175.func.sdc``, ``flow/ldv_top_175.shift.sdc``), built
+beside the 140 MHz build from the same sources. The derivation below was
+made on release 1.2, whose logic differs only in the conditioner's
+saturation at ``e = -512``. Figures for release 1.2 at the new
 period come from run r15, which timed release 1.2's final layout under the
 grade's SDC with r14's sign-off parasitics (``runs/r15_read.rst``). The
 Liberty figures are printed by ``scripts/liberty_figures.py``.
 
-The grade keeps from release 1.2 everything that the chip sees, so the
-chip takes either grade in the same place:
+The grade keeps from the 140 MHz build everything that the chip sees, so
+the chip takes either grade in the same place:
 
 =============  ===================================================================
-item           kept from release 1.2
+item           kept from the 140 MHz build
 =============  ===================================================================
 function       ``rtl/`` with ``eco/release_1.2.patch``, its model and testbench
 outline        2,160 x 1,080 um, core 2,139.84 x 1,058.4 um
-pins           every port on the same edge, layer and place, in the same order,
-               held by the frozen check against release 1.2's final database
+pins           every port on the same edge, layer and place, in the same order
+               (``flow/ldv_top.pins.tcl``), held by the frozen check against
+               the 140 MHz build's final database
 SRAMs          the six macros at the places and orientations of the Floorplan
                table, with their halos and read flip-flop strips
 floorplan      pin sides, keep-outs and the power grid of this document
@@ -692,7 +695,7 @@ Everything from synthesis on is built again for the period.
 The grade's bench
 ~~~~~~~~~~~~~~~~~
 
-Release 1.2's bench (``tb/ldv_tb.v`` with its patch) schedules each
+The bench of both builds (``tb/ldv_tb.v`` with its patch) schedules each
 configuration write of a case for cycle 16 x block + 1 and expects the
 core to take it with the next block, as every setting is taken
 (``doc/interface.rst``, Hold bits). The host raises the write at the first
@@ -708,7 +711,7 @@ for. The locked bench therefore fails at every period of 6.5 ns and under
 on the unchanged RTL (runs r16 and r19).
 
 The grade's bench, ``tb/ldv_tb_175.v``, is made from it by ``make
-eco1-source`` with ``eco/bench_175.patch``, which changes two things:
+source`` with ``eco/bench_175.patch``, which changes two things:
 
 - each write's target moves ahead by ``write_lead``, the cycles by which
   two ``clk_reg`` periods exceed 11.2 cycles (3 at 5.714 ns);
