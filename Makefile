@@ -73,7 +73,7 @@ FINAL_NETLIST = build/ldv_top/final.v
 
 # The 140 MHz build and the 175 MHz grade are signed off side by side, and
 # each run writes its figures to runs/signoff.csv (--record). The grade's
-# run reads the 140 MHz final database as its frozen start. The own checks
+# run reads the 140 MHz routed database as its frozen start. The own checks
 # run whatever the sign-off runs give, and the target fails if any of them
 # does.
 signoff: final views final-175 views-175

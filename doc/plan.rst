@@ -684,7 +684,7 @@ function       ``rtl/`` with ``eco/release_1.2.patch``, its model and testbench
 outline        2,160 x 1,080 um, core 2,139.84 x 1,058.4 um
 pins           every port on the same edge, layer and place, in the same order
                (``flow/ldv_top.pins.tcl``), held by the frozen check against
-               the 140 MHz build's final database
+               the 140 MHz build's routed database
 SRAMs          the six macros at the places and orientations of the Floorplan
                table, with their halos and read flip-flop strips
 floorplan      pin sides, keep-outs and the power grid of this document

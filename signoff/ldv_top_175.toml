@@ -93,7 +93,9 @@ built = "build/views_175/ldv_top.*.sdc"
 
 # The chip takes either grade in the same place, so the grade keeps the
 # 140 MHz build's outline, ports and pins. Everything inside is built anew.
+# Pins and outline are final once the 140 MHz layout is routed, since its
+# ECO never moves them, so the check reads the routed database.
 [frozen]
-start = "build/flow/results/ihp-sg13g2/ldv_top/eco/6_final.odb"
+start = "build/flow/results/ihp-sg13g2/ldv_top/base/5_route.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the 175 MHz grade drops into the chip in the 140 MHz build's place, with the same outline and pins"
