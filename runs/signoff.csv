@@ -18,19 +18,19 @@ ldv_top,wire_length_um,2.22081e+06
 ldv_top_175,bench_cycles_per_word,16
 ldv_top_175,bench_latency_cycles,35
 ldv_top_175,bench_samples_per_cycle,1
-ldv_top_175,cell_area_um2,992979
+ldv_top_175,cell_area_um2,996361
 ldv_top_175,core_area_um2,2.26481e+06
 ldv_top_175,die_area_um2,2.3328e+06
 ldv_top_175,excepted_endpoints,15773
 ldv_top_175,exceptions,14
-ldv_top_175,hold_slack_ns,0.082602
+ldv_top_175,hold_slack_ns,0.142509
 ldv_top_175,max_delays_ns,57.142
 ldv_top_175,period_ns,5.714
-ldv_top_175,power_mw,75.2977
-ldv_top_175,setup_slack_ns,0.301345
-ldv_top_175,synth_cells,47740
+ldv_top_175,power_mw,74.9763
+ldv_top_175,setup_slack_ns,0.267739
+ldv_top_175,synth_cells,47815
 ldv_top_175,timed_endpoints,37470
-ldv_top_175,wire_length_um,2.24424e+06
+ldv_top_175,wire_length_um,2.23625e+06
 ldv_top_eco1,bench_cycles_per_word,16
 ldv_top_eco1,bench_latency_cycles,35
 ldv_top_eco1,bench_samples_per_cycle,1
