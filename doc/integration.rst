@@ -10,89 +10,56 @@ the capture SRAMs (CAP0 to CAP3) at the west end and the log SRAMs (LOG0,
 LOG1) at the east end. What each port does is specified in
 ``interface.rst``.
 
-Release 2.0, the 175 MHz grade
+Release 2.1, the 175 MHz grade
 ------------------------------
 
-Release 2.0 is release 1.2 closed with ``clk_core`` at 175 MHz (5.714 ns).
-Its function, register map, ports, outline and pins are release 1.2's, so
-the chip takes either grade in the same place, and the sign-off holds its
-ports, pins, pin order and outline to release 1.2's final database. The
-LEF views of the two releases are the same file. Everything inside the
-outline was built again for the period (runs r18 and r19), so the cells,
-the clock tree and the scan chains differ. The grade is signed off (run
-r19, ``README.md``). For the chip it changes:
+Release 2.1 runs ``clk_core`` at 175 MHz (5.714 ns). Its function and
+register map (``interface.rst``, the word counters included), ports,
+outline and pins are those of the 140 MHz build, so the chip takes either
+in the same place, and its LEF view is release 1.2's file. It was laid out
+anew from synthesis in run r21, so its cells, clock tree and scan chains
+are its own. For the chip it differs from release 1.2 in:
 
 ===================  ============================================  ============================================
-item                 release 1.2 (r14)                             release 2.0 (r19)
+item                 release 1.2 (r14)                             release 2.1 (r21)
 ===================  ============================================  ============================================
 ``clk_core``         7.142 ns, 140 MHz                             5.714 ns, 175 MHz
-clock latency        2.371 ns at the slow corner                   2.150 ns at the slow corner
-power                59.29 mW on the workload, typical corner      75.30 mW on the workload at 5.714 ns,
+conditioner          ``y = -512`` for ``e = -512``                 ``y = -511``, as ``plan.rst`` specifies
+clock latency        2.371 ns at the slow corner                   2.162 ns at the slow corner
+power                59.29 mW on the workload, typical corner      74.98 mW on the workload at 5.714 ns,
                                                                    typical corner
-static drop          0.143% (1.72 mV)                              0.173% (2.08 mV), same feed points
+static drop          0.143% (1.72 mV)                              0.157% (1.88 mV), same feed points
 scan chains          chain 2 1,065 flip-flops, a full load         chains 0 to 6 on ``clk_core`` 1,017 and 1,018
                      1,065 shift cycles                            flip-flops, chain 7 on ``clk_reg`` 67; a full
                                                                    load 1,018 shift cycles
-hand-off views       ``views/release_1.2/``                        ``views/release_2.0/``
+hand-off views       ``views/release_1.2/``                        ``views/grade_175/``
 ===================  ============================================  ============================================
 
 The register port keeps ``clk_reg`` at 25 MHz and its 18 ns budgets, and
 scan shift stays at 25 MHz. The port budgets are the same in ns, so the
 block's own share of each ``clk_core`` path shrinks with the period.
-Worst port slacks through each release's hand-off SDC, mode ``func``, in
-ns (``build/ldv_top_eco1/port_slacks.txt``, ``build/ldv_top_175/port_slacks.txt``):
+Worst port slacks of release 2.1 through its hand-off SDC, mode ``func``,
+in ns (``build/ldv_top_175/port_slacks.txt``, r21):
 
-======  ==============  ==============  ==============  ==============
-corner  input setup     input hold      output setup    output hold
-======  ==============  ==============  ==============  ==============
-slow    1.919 to 0.709  0.516 to 0.471  1.988 to 0.562  0.483 to 0.481
-typ     2.742 to 1.442  0.302 to 0.279  2.515 to 1.093  0.282 to 0.277
-fast    3.193 to 1.852  0.162 to 0.155  2.785 to 1.367  0.174 to 0.164
-======  ==============  ==============  ==============  ==============
+======  ===========  ==========  ============  ===========
+corner  input setup  input hold  output setup  output hold
+======  ===========  ==========  ============  ===========
+slow    0.382        0.485       0.529         0.494
+typ     1.244        0.297       1.079         0.288
+fast    1.721        0.176       1.364         0.172
+======  ===========  ==========  ============  ===========
 
-Each pair reads release 1.2 to release 2.0. The setup slacks of the
-``clk_core`` ports fall by about the 1.428 ns that the period loses, and
-the hold slacks stay within 0.1 ns. The Liberty views carry the grade's
-port timing, so the chip's timing of the block comes from
-``views/release_2.0/`` for the grade and ``views/release_1.2/`` for 140 MHz.
+The Liberty views carry the grade's port timing, so the chip's timing of
+the block comes from ``views/grade_175/`` for the grade and
+``views/release_1.2/`` for 140 MHz.
 
-Release 1.2
------------
-
-Release 1.2 adds three read-only word counters to the register map and
-is otherwise release 1.1. It was made as a functional ECO on the release
-1.1 layout (run r14). The outline, the pins with their order and shapes,
-and every cell of release 1.1 that the change does not remove stay where
-they were, and the sign-off compares them with the release 1.1 database.
-The ECO does not touch the power grid. For the chip it changes:
-
-===================  ============================================  ============================================
-item                 release 1.1 (r13)                             release 1.2 (r14)
-===================  ============================================  ============================================
-register map         ``0x018`` to ``0x01A`` unmapped, read 0       ``MEASURED_COUNT``, ``PREDICTED_COUNT``,
-                                                                   ``DROPOUT_COUNT`` (``interface.rst``)
-scan chain 2         1,011 flip-flops                              1,065 flip-flops (the 54 new ones)
-full scan load       1,011 shift cycles                            1,065 shift cycles
-flip-flops           7,138                                         7,192
-hand-off views       ``views/``                                    ``views/release_1.2/``
-===================  ============================================  ============================================
-
-The other seven chains keep their lengths. The port timing moved by at
-most 0.05 ns. Worst port slacks through each release's hand-off SDC, mode
-``func``, in ns:
-
-======  =======================  =======================  =======================  =======================
-corner  input setup              input hold               output setup             output hold
-======  =======================  =======================  =======================  =======================
-slow    1.925 to 1.919           0.474 to 0.516           1.986 to 1.988           0.457 to 0.483
-typ     2.747 to 2.742           0.263 to 0.302           2.512 to 2.515           0.266 to 0.282
-fast    3.197 to 3.193           0.147 to 0.162           2.782 to 2.785           0.164 to 0.174
-======  =======================  =======================  =======================  =======================
-
-The LEF view is the same file in both releases.
-
-The rest of this document describes release 1.1, and its figures come
-from run r13 unless the text says otherwise.
+Release 1.3, the same RTL at 140 MHz laid out anew, is not yet signed off
+(``README.md``). Release 1.2 is the signed-off 140 MHz macro. It adds the
+three word counters to release 1.1 as a functional ECO (run r14), with
+chain 2 at 1,065 flip-flops and port timing within 0.05 ns of release
+1.1's, and it gives ``y = -512`` for ``e = -512``. The rest of this
+document describes release 1.1, and its figures come from run r13 unless
+the text says otherwise.
 
 Every figure below comes from the release run r13 (release 1.1): its
 final database (``build/flow/results/ihp-sg13g2/ldv_top/eco/6_final.odb``),

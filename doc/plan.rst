@@ -659,6 +659,11 @@ meet 7.142 ns where the 16-bit chain missed by 0.33 ns. The ECO added 845
 cells, moved none, and routed 2,195 nets again. Setup at the slow corner
 is +0.184 ns and hold +0.115 ns (``runs/r14_release.rst``).
 
+Release 1.3 has release 1.2's RTL with the conditioner's saturation at
+``e = -512`` mended, laid out anew from synthesis with the flow of release
+1.1 and the pins of ``flow/ldv_top.pins.tcl`` (run r21). Release 2.1 is
+the 175 MHz grade of the same RTL (The 175 MHz grade).
+
 The 175 MHz grade
 -----------------
 

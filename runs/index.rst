@@ -219,3 +219,23 @@ SRAMs, in um2.
      - 0 (router and KLayout deck)
      - 57,801
      - 1,377,294
+   * - r21_release (grade)
+     - 764cb38 (built from an empty ``build/`` at 396b371, sign-off at c3a5dee)
+     - release 2.1: the 175 MHz grade with the mended conditioner, laid out anew to GDS and signed off: SIGNOFF PASS ldv_top_175 (31); power 74.98 mW, drop 0.157%, clock slew 82.9 ps
+     - +0.268 (sign-off, extracted)
+     - 0.0
+     - +0.143 (fast corner)
+     - 0 (global route)
+     - 0 (router and KLayout deck)
+     - 58,025
+     - 1,380,676
+   * - r21_release (140 MHz)
+     - 396b371
+     - release 1.3 laid out anew from synthesis; route stage clean, ECO still in its antenna rounds at landing, so no sign-off
+     - +0.49 (ECO, before its repairs)
+     - not read
+     - -0.06 (ECO, before its repairs)
+     - 0 (global route)
+     - 0 (route stage)
+     - not read
+     - not read

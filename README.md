@@ -11,186 +11,140 @@ carries a predicted velocity across dropouts, captures the raw samples of
 validated bursts in four SRAMs and logs every estimate in two more, which a
 host reads through a request/acknowledge port on its own 25 MHz clock.
 
-![routed layout](runs/r19_final.png)
+![routed layout](runs/r21_grade.png)
 
-The picture is the routed layout of the 175 MHz grade (release 2.0, run
-r19), 2,160 x 1,080 um, with the registers coloured by unit (bank red,
+The picture is the routed layout of release 2.1, the 175 MHz grade (run
+r21), 2,160 x 1,080 um, with the registers coloured by unit (bank red,
 capture blue, window green, peak orange, interpolation yellow, velocity
-purple, log cyan, registers pink) and the six SRAMs dark. Release 1.2's
-layout is `runs/r14_final.png`.
+purple, log cyan, registers pink) and the six SRAMs dark.
 
-**Release 2.0, the 175 MHz grade, is signed off.** It is release 1.2's
-function, ports, pins and outline with `clk_core` at 5.714 ns. Run r19
-(`runs/r19_grade.rst`) rebuilt the grade from its clock tree in run r18's
-clone, with r18's synthesis, floorplan and placement (built from an empty
-`build/`), and signed it off: `SIGNOFF PASS ldv_top_175: 31 passed; not
-applicable: levels, faults, record`, then with `--release` on the same
-build `SIGNOFF PASS ldv_top_175: 32 passed; not applicable: levels,
-faults`. Every own check passed on its layout, and `signoff/pending` is
-empty. Setup +0.301 ns at the slow corner, hold +0.083 ns, 75.30 mW on
-the workload at 5.714 ns, 0.173% static drop. Two changes since r18 closed
-its three open items: `flow/clock_spread.tcl` now splits a clock leaf that
-also drives a dummy load of the tree builder (clock slew 159.7 to
-62.8 ps), and the grade runs its own bench, `tb/ldv_tb_175.v`, made from
-the locked bench by `eco/bench_175.patch`, at 5.714 ns, since the locked
-bench's write schedule does not hold at 6.5 ns and under
-(`doc/plan.rst`, The grade's bench); the locked bench still runs on the
-grade's RTL at 7.142 ns. Release 2.0 stands at commit e97eaf3; its views
-are in `views/release_2.0/`. Releases 1.1 and 1.2 were signed off again
-on the same build at that commit: `SIGNOFF PASS ldv_top: 30 passed` and
-`SIGNOFF PASS ldv_top_eco1: 31 passed`, with `runs/signoff.csv`
-unchanged. Run r20 (`runs/r20_clean.rst`) then built the grade alone from
-an empty `build/` in a fresh clone of a0e68ea (61 minutes at 8 threads):
-the same figures and views byte for byte, `SIGNOFF PASS ldv_top_175: 31
-passed` with `runs/signoff.csv` unchanged, every own check passing, and
-`--release` passing (32). A single `make signoff` of all three designs
-from an empty `build/` at the final commit was not run; r18 is that run,
-before r19's two changes.
+**Release 2.1, the 175 MHz grade, is signed off. Release 1.3 at 140 MHz
+is routed but not yet signed off.** Both come from the same
+sources: `rtl/`, `model/`, `tb/` and `tests/` with the word counters'
+patch `eco/release_1.2.patch` applied by `make source`. Both mend the
+conditioner's saturation: a sample with `e = -512` now gives `y = -511`,
+as `doc/plan.rst` (Conditioner) specifies, where every earlier release
+gives -512. The test case `tests/cases/clip` fails on the old RTL and
+passes on the new, on the RTL and, for the grade, on its netlists. Release
+1.3 lays out with the 140 MHz flow (`flow/config.mk`) and the grade with
+its own variant (`flow/config_175.mk`). Both keep the committed pins
+(`flow/ldv_top.pins.tcl`) and the outline, so the chip takes either in the
+same place, and the grade's LEF view is release 1.2's file.
 
-**Release 1.2 is signed off**, and run r18 rebuilt it and release 1.1
-from an empty `build/` with the same sign-off figures; `signoff run
-signoff/ldv_top_eco1.toml --release` on that build ended in `SIGNOFF PASS
-ldv_top_eco1: 32 passed; not applicable: levels, faults`. It adds three
-read-only word counters,
-`MEASURED_COUNT`, `PREDICTED_COUNT` and `DROPOUT_COUNT` at `0x018` to
-`0x01A` (`doc/interface.rst`), as a functional ECO on release 1.1's final
-database: the RTL, model and testbench change is the patch
-`eco/release_1.2.patch`, which `make` applies to a copy, and `make eco1`
-copies the changed registers' fan-in cones from the patched netlist into
-the release 1.1 layout, with no release 1.1 cell moved. Run r14 is `make signoff` on a clone of
-0c86a90 whose `build/` held r13's release 1.1 stages and the ECO's
-results (`runs/r14_release.rst` says how). It ended in `SIGNOFF PASS
-ldv_top_eco1: 31 passed; not applicable: levels, faults, record` and
-`SIGNOFF PASS ldv_top: 30 passed; not applicable: frozen, levels, faults,
-record`, and every own check passed on both layouts. `signoff run
-signoff/ldv_top_eco1.toml --release` on the same build ended in `SIGNOFF
-PASS ldv_top_eco1: 32 passed; not applicable: levels, faults`, with its
-record matching `runs/signoff.csv` (18 of 18). `signoff/pending` is empty.
-Release 1.2 stands at commit 0c86a90, where the flow, the ECO, both
-sign-off configurations and the committed views of r14 stood.
+Run r21 (`runs/r21_release.rst`) built both from an empty `build/`. The
+grade's sign-off:
 
-| release | commit | run | record |
-|---|---|---|---|
-| 2.0, the 175 MHz grade | e97eaf3 | r19, r20 | `runs/r19_grade.rst`, `runs/r20_clean.rst` (and r18) |
-| 1.2 | 0c86a90 | r14 | `runs/r14_release.rst` |
-| 1.1 | fb4bc09 | r13 | `runs/r13_release.rst` |
-| 1.0 | d39c89b | r12 | `runs/r12_release.rst` |
+    SIGNOFF PASS ldv_top_175: 31 passed; not applicable: levels, faults, record
 
-Release 1.1 routes the layout once: the decap cells go in before detailed
-routing, and its ECO routes again only the nets that its repairs touched
-(562 of 56,386). Its sign-off (`signoff/ldv_top.toml`) passes on the same
-build as release 1.2's.
+and every own check passed on its layout. The 140 MHz
+layout was still in its ECO's antenna rounds when this work landed, so
+its views, sign-off and own checks have not run; `signoff/pending` lists
+it (`ldv_top:*`). Until release 1.3 is signed off, the signed-off 140 MHz
+macro is release 1.2 (0c86a90, signed off again at e97eaf3), which has
+the conditioner's miss.
 
-## Release 2.0: the 175 MHz grade
+## Release 2.1: the 175 MHz grade
 
-The grade is release 1.2's RTL built again from synthesis with its own
-flow variant (`flow/config_175.mk`, variants `g175` and `eco175`) and its
-own constraints (`flow/ldv_top_175.{func,shift}.sdc`). It keeps release
-1.2's pins (`flow/ldv_top_175.pins.tcl`, made by `make pin-file`) and
-outline. What the period asked of the flow, each step with its run, is in
-`doc/plan.rst` (The 175 MHz grade) and `runs/r16_grade.rst`: a core reset
-tree of its own (`flow/reset_tree.tcl`), clock gate copies near their
-registers (`flow/gate_clone.tcl`), a split of wide clock leaves
+The grade is the same RTL built from synthesis with its own flow variant
+(`flow/config_175.mk`, variants `g175` and `eco175`) and its own
+constraints (`flow/ldv_top_175.{func,shift}.sdc`). What the period asked
+of the flow, each step with its run, is in `doc/plan.rst` (The 175 MHz
+grade) and `runs/r16_grade.rst`: a core reset tree of its own
+(`flow/reset_tree.tcl`), clock gate copies near their registers
+(`flow/gate_clone.tcl`), a split of wide clock leaves
 (`flow/clock_spread.tcl`), an SRAM clock lead of 1.0 ns, timing-driven
-placement and setup repair before the tree. The RTL is unchanged.
+placement and setup repair before the tree. Figures of run r21 against the
+grade's limits (`signoff/ldv_top_175.limits.toml`):
 
-Figures of run r19 (`runs/r19_grade.rst`), sign-off on the extracted
-layout, against the grade's limits (`signoff/ldv_top_175.limits.toml`).
+| target | specification | measured |
+|---|---|---|
+| clk_core setup, slow corner | 5.714 ns, 0.21 ns uncertainty, 5% derate | +0.268 ns (LOG0 read into `u_log.holding[39]`) |
+| hold, every corner | 0.05 ns uncertainty | +0.143 ns (fast, `u_window.line[110]` to `line[120]`, both modes); +0.195 ns slow |
+| port budgets and skew | as at 140 MHz | met; port skew 0.238 ns |
+| clock slew at registers, typical corner | at most 150 ps | 82.9 ps |
+| data transitions | 0.857 ns (15% of the period), SRAM inputs 0.595 ns | met; every SRAM input under 0.5 ns at the slow corner (worst 0.439 ns, CAP2 `A_DIN[10]`) |
+| SRAM clock lead | inside the window of `doc/plan.rst` at each corner | 0.739 to 0.964 ns slow, 0.516 to 0.655 typical, 0.387 to 0.482 fast, inside each SRAM's window; read setup slack of every SRAM 0.268 to 0.441 ns slow |
+| accumulator loop of every bin | one cycle at the slow corner | all 24 met, worst +1.194 ns (bin 8, `acc_im`), extracted |
+| throughput, latency | as at 140 MHz | 1.0, 16 and 35 for every word of the workload runs at 5.714 ns, RTL and netlists |
+| placed cells | at most 66,000 | 58,025 (996,361 um2, 61.0% utilization); synthesized netlist 47,815 |
+| outline, pins | the 140 MHz build's | kept (frozen against its routed database: ports, pins, pin order, outline) |
+| static IR drop | 3% per rail | 0.157% (1.88 mV, VSS); VDD 0.144% |
+| power on the workload | | 74.98 mW at 5.714 ns, typical corner |
+| DRC, LVS, antenna | clean | 0 markers, LVS clean, 0 antenna nets |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% and 98.3%; 30 of 30 and 18 of 20 (by the grade's bench alone 29 of 30 and 17 of 20) |
 
-| target | specification | measured | run |
-|---|---|---|---|
-| clk_core setup, slow corner | 5.714 ns, 0.21 ns uncertainty, 5% derate | +0.301 ns (LOG0 read into `u_log.holding[39]`) | r19 |
-| hold, every corner | 0.05 ns uncertainty | +0.083 ns (fast, mode shift, `rst_core_n` into `u_reset_sync_core.stage1`); +0.109 ns in func | r19 |
-| port budgets and skew | west 2.9 ns in, east 3.6 ns out, north 18 ns; skew at most 0.5 ns in func, 1.2 ns in shift | met; port skew 0.331 ns | r19 |
-| clock slew at registers, typical corner | at most 150 ps | 62.8 ps | r19 |
-| data transitions | 0.857 ns (15% of the period), SRAM inputs 0.595 ns | met; every SRAM input under 0.5 ns at the slow corner (worst 0.454 ns) | r19 |
-| SRAM clock lead | inside the window of `doc/plan.rst` at each corner | 0.778 to 0.932 ns slow (windows 0.507 to 3.595), 0.532 to 0.628 typical, 0.390 to 0.459 fast; read setup slack of every SRAM 0.301 to 0.418 ns slow, over 2.4 ns typical and 3.6 ns fast | r19, `scripts/sram_lead.tcl` |
-| accumulator loop of every bin | one cycle at the slow corner | all 24 met, worst +1.151 ns (bin 9, `acc_im`), extracted | r19, `scripts/acc_paths.tcl` |
-| throughput, latency | 1 sample a cycle, a word every 16 cycles, latency at most 42, fixed | 1.0, 16 and 35 for every word of 9 workload runs at 5.714 ns, RTL and netlists | r19 |
-| placed cells | at most 66,000 | 57,801 (992,979 um2, 60.8% utilization); synthesized netlist 47,740, as release 1.2 | r19 |
-| outline, pins | release 1.2's | kept (frozen: ports, pins, pin order, outline) | r19 |
-| static IR drop | 3% per rail | 0.173% (2.08 mV) | r19 |
-| power on the workload | | 75.30 mW at 5.714 ns, typical corner (release 1.2: 59.29 mW at 7.142 ns) | r19 |
-| DRC, LVS, antenna | clean | 0 markers, LVS clean, 0 antenna nets | r19 |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% and 98.3%; 30 of 30 and 18 of 20 (29 and 17 by the grade's bench alone) | r19 |
+The grade's bench (`tb/ldv_tb_175.v`, made by `make source` from the
+patched bench and `eco/bench_175.patch`) runs at 5.714 ns
+(`eco/design_175.json`). It differs from the patched bench in when the
+host raises each configuration write and how long the power-up core reset
+lasts, and in nothing else; at 7.142 ns it runs exactly as that bench. The
+locked bench fails its own schedule at 6.5 ns and under on release 1.2's
+RTL (runs r16, r19; `doc/plan.rst`, The grade's bench), whose host port
+this RTL keeps, so it runs on the grade's RTL at its own 7.142 ns, as an extra bench (`signoff/ldv_top_175.toml`).
 
-The grade's bench (`tb/ldv_tb_175.v`, made by `make eco1-source` from the
-locked bench and `eco/bench_175.patch`) runs at 5.714 ns (`eco/design_175.json`).
-It differs from the locked bench in when the host raises each
-configuration write and how long the power-up core reset lasts, and in
-nothing else; at 7.142 ns it runs exactly as the locked bench. The locked
-bench fails its own schedule at 6.5 ns and under on the unchanged RTL, so
-it runs on the grade's RTL at its own 7.142 ns, as an extra bench
-(`signoff/ldv_top_175.toml`). Run r18 (`runs/r18_release.rst`) holds the
-grade's first sign-off from an empty `build/`.
+## 140 MHz: release 1.3 open, release 1.2 signed off
 
-## Release 1.2
+Release 1.3 is the same RTL as release 2.1 at 140 MHz, laid out anew with
+the 140 MHz flow from synthesis (run r21). Its route stage ended with 0
+violations and 0 global-route overflow, and its ECO read +0.49 ns of setup
+before its repairs; the ECO was still in its antenna rounds when this
+work landed, so it has no sign-off figures yet (`signoff/pending`). The
+function checks of its configuration pass on its sources
+(`signoff run signoff/ldv_top.toml --only lock,design,bench,mutants,coverage`:
+coverage 99.0% of lines and 98.3% of branches, 30 of 30 and 18 of 20
+mutants; CI runs the same).
 
-Figures of run r14 (`runs/r14_release.rst`), on the extracted layout,
-where they differ from release 1.1's below. The ECO's own targets stand in
-`signoff/ldv_top_eco1.toml`.
+The signed-off 140 MHz macro is release 1.2 (run r14, commit 0c86a90,
+signed off again at e97eaf3; views in `views/release_1.2/`): setup
++0.184 ns at the slow corner, hold +0.115 ns, port skew 0.279 ns, static
+drop 0.143%, 59.29 mW on the workload, 57,118 placed cells, DRC 0, LVS
+clean. It gives `y = -512` for a sample with `e = -512`.
 
-| target | specification or ECO target | measured | run |
-|---|---|---|---|
-| clk_core setup, slow corner | 7.142 ns, 0.21 ns uncertainty, 5% derate | +0.184 ns (`u_reset_sync_core.stage2` to the log record gate) | r14 |
-| hold, every corner | 0.05 ns uncertainty | +0.115 ns (fast, mode shift) | r14 |
-| port skew | at most 0.5 ns in func, 1.2 ns in shift | 0.279 ns | r14 |
-| cells added by the ECO | at most 1,000 | 845 (and 18 antenna diodes, which the check does not count) | r14 |
-| start cells moved | 0 | 0; 315 dead gates of the old read multiplexer removed | r14 |
-| nets routed again | at most 2,500 | 2,195 | r14 |
-| placed cells | | 57,118 (982,900 um2 without decap and fill); synthesized netlist 47,740 | r14 |
-| static IR drop | 3% per rail | 0.143% (1.72 mV) | r14 |
-| power on the workload | | 59.29 mW at the typical corner | r14 |
-| scan | | chain 2 holds the 54 new flip-flops, 1,065 long; a full load takes 1,065 shift cycles | r14 |
-| coverage, mutants (patched RTL) | 90% lines and branches; 85% and 70% of mutants | 98.8% and 98.0% by the main bench; 29 of 30 (30 with the saturation bench) and 18 of 20 | r14 |
+## Releases
 
-## Release 1.1: targets and results
+| release | what it is | commit | runs | record |
+|---|---|---|---|---|
+| 2.1, the 175 MHz grade | the word counters and the mended conditioner at 5.714 ns | 764cb38 | r21 | `runs/r21_release.rst` |
+| 1.3 | the same RTL at 140 MHz, laid out anew | not signed off yet | r21 | `runs/r21_release.rst` |
+| 2.0, the 175 MHz grade | release 1.2's RTL at 5.714 ns | e97eaf3 | r19, r20 | `runs/r19_grade.rst`, `runs/r20_clean.rst` |
+| 1.2 | the word counters, a functional ECO on release 1.1 | 0c86a90 (signed off again at e97eaf3) | r14, r18, r19 | `runs/r14_release.rst` |
+| 1.1 | one detailed route, the ECO as a residue | fb4bc09 | r13 | `runs/r13_release.rst` |
+| 1.0 | | d39c89b | r12 | `runs/r12_release.rst` |
 
-Figures are from run r13 (`runs/r13_release.rst`), measured on the
-extracted layout, at commit fb4bc09. The SRAM
-timing rests on the kit's Liberty views, which exist for all three corners.
+Releases 1.0 to 1.2 and 2.0 carry the conditioner's saturation miss: a
+sample with `e = -512` gives `y = -512`, one below the specified range, so
+the blocks whose window holds it can give a velocity one step off, and
+their block energy is 511 short for each such sample
+(`tests/cases/clip` shows both). Release 2.1, and release 1.3 once it is
+signed off, mend it in `rtl/ldv_conditioner.v`.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| clk_core setup, slow corner (1.08 V, 125 C) | 7.142 ns, 0.21 ns uncertainty, 5% derate | +0.567 ns (`u_reset_sync_core.stage2` to the log record gate) | r13, fb4bc09 |
-| hold, slow, typical and fast corners | 0.05 ns uncertainty | +0.117 ns fast (mode shift), +0.141 fast, +0.174 typical, +0.193 slow (mode func) | r13, fb4bc09 |
-| clk_reg and the register port crossings | 40 ns, 1.2 ns uncertainty; crossings bounded at 7.142 ns into clk_core and 40 ns into clk_reg | met | r13, fb4bc09 |
-| clock slew at registers, typical corner | at most 150 ps | 94.7 ps | r13, fb4bc09 |
-| port skew | at most 0.5 ns in func, 1.2 ns in shift | 0.277 ns, the sign-off's figure (mode shift, slow corner, clk_core); 0.215 ns in func at the slow corner | r13, fb4bc09 |
-| data transitions | 1.1 ns (SDC, both modes), SRAM inputs 0.595 ns | 0 pins over; worst 0.902 ns on a logic pin; every SRAM input under 0.5 ns at the slow corner, worst 0.367 ns on CAP1 `A_MEN` | r13, fb4bc09, `scripts/sram_inputs.tcl` |
-| SRAM clock lead | inside the window that the SRAM paths allow (`doc/plan.rst`) | 0.629 to 0.777 ns slow (window 0.551 to 4.341), 0.439 to 0.535 typical, 0.331 to 0.399 fast | r13, fb4bc09, `scripts/sram_lead.tcl` |
-| SRAM read flip-flops | beside their `A_DOUT` pins | longest `A_DOUT` net 69 to 86 um; no ECO buffer at an SRAM output | r13, fb4bc09, `scripts/sram_nets.tcl` |
-| scan shift, both clocks | 40 ns | met in mode `shift` at every corner (+9.668 ns); shift through all 8 chains on the final netlist | r13, fb4bc09 |
-| accumulator loop of every bin | one cycle at the slow corner | all 24 met, worst +2.144 ns (bin 10, `acc_re`), extracted | r13, fb4bc09, `scripts/acc_paths.tcl` |
-| throughput | 1 sample a cycle, a word every 16 cycles | 1.0 and 16 on RTL and on the final netlist | r13, fb4bc09 |
-| latency | at most 42 cycles, fixed | 35 for each of 400 words in each of 9 workload runs: RTL, and the synthesized and final netlists from all ones and from random starts with seeds 1, 2 and 3 | r13, fb4bc09, `scripts/latency.py` |
-| placed cells | first estimate about 33,000; planned size 56,545 at `BIN_COUNT` 12, the smallest the architecture allows (`doc/plan.rst`) | 56,573 (974,180 um2 without decap and fill); synthesized netlist 47,409 | r13, fb4bc09 |
-| outline | twice as wide as tall, 53% starting utilization; die_area_um2 at most 2,332,800 | 2,160 x 1,080 um (2,332,800 um2); 53.2% at sizing (r02) | r13, fb4bc09 |
-| static IR drop | 3% per rail | 0.148% (1.78 mV), fed at the chip's TopMetal2 crossings | r13, fb4bc09 |
-| power on the workload | | 60.72 mW at the typical corner | r13, fb4bc09 |
-| DRC, LVS, antenna | clean | 0 markers (router and KLayout deck), LVS clean, 0 antenna nets | r13, fb4bc09 |
-| TopMetal2 | nothing drawn | no shape | r13, fb4bc09, `scripts/tm2_check.py` |
-| hand-off views | equal to the ones built from the final layout | LEF, Liberty and SDC equal (`rebuilt`); the SDC reads back without the sign-off tool's helper, and its port slacks are within 2 ps of the flow's SDC | r13, fb4bc09, `scripts/views/port_slacks.tcl` |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.7% and 97.9%; 30 of 30 and 18 of 20 mutants caught | r13, fb4bc09 |
+Release 1.2's functional ECO is no longer part of the build or of CI, since
+release 1.3 lays the same logic out anew: `flow/eco1_patch.tcl`,
+`flow/eco1_antennas.tcl`, `scripts/eco_cones.py`,
+`scripts/frozen_except.py`, `eco/changed_registers.txt`, `eco/design.json`
+and `signoff/ldv_top_eco1.toml` with `signoff/ldv_top_eco1.frozen.toml`
+stay in the tree and run at commit e97eaf3 (`make eco1`, `make
+own-checks-eco1`). `eco/release_1.2.patch` itself is still applied by
+`make source`.
 
 ## Hand-off
 
 | view | file | built by |
 |---|---|---|
-| GDS, with the SRAM layouts merged | `build/views/ldv_top.gds` | `make views` |
-| release 1.2: LEF, Liberty and SDC of the ECO's layout | `views/release_1.2/` (committed), the rest in `build/views_eco1/` | `make views-eco1` |
-| release 2.0: LEF, Liberty and SDC of the grade (its LEF is release 1.2's file) | `views/release_2.0/` (committed), the rest in `build/views_175/` | `make views-175` |
-| LEF abstract | `views/ldv_top.lef` (committed) | `make views` |
-| Liberty timing models, mode `func` | `views/ldv_top_{slow,typ,fast}.lib` (committed) | `make views` |
-| netlist for simulation, and with supplies for LVS | `build/views/ldv_top.v`, `ldv_top.pg.v` | `make views` |
-| SPEF at each sign-off corner | `build/views/ldv_top_{slow,typ,fast}.spef` | `make views` |
-| SDC of each mode, plain SDC with numbers | `views/ldv_top.{func,shift}.sdc` (committed) | `make views` |
+| GDS, with the SRAM layouts merged | `build/views_175/ldv_top.gds` (release 2.1), `build/views/ldv_top.gds` (release 1.3) | `make views-175`, `make views` |
+| LEF abstract, the same file for every release | `views/grade_175/ldv_top.lef`, `views/release_1.2/ldv_top.lef`, `views/ldv_top.lef` (committed) | `make views-175`, `make views` |
+| Liberty timing models, mode `func` | `views/grade_175/ldv_top_{slow,typ,fast}.lib` (2.1), `views/release_1.2/` (1.2) (committed) | `make views-175`, `make views` |
+| netlist for simulation, and with supplies for LVS | `build/views_175/ldv_top.v`, `ldv_top.pg.v`, and in `build/views/` | `make views-175`, `make views` |
+| SPEF at each sign-off corner | `build/views_175/ldv_top_{slow,typ,fast}.spef`, and in `build/views/` | `make views-175`, `make views` |
+| SDC of each mode, plain SDC with numbers | `views/grade_175/ldv_top.{func,shift}.sdc` (2.1), `views/release_1.2/` (1.2) (committed) | `make views-175`, `make views` |
 | specification | `doc/plan.rst`, `doc/interface.rst` | |
 | integration notes | `doc/integration.rst` | |
-| reference model | `model/` | |
+| reference model | `model/`, with the counters' patch applied in `build/eco1/source/model/` | `make source` |
 
-`make views` builds every view from the final database and `make signoff`
-runs it before the sign-off, which compares the committed LEF, Liberty and
+`views/ldv_top.*` are release 1.1's views, which `make views` replaces
+with release 1.3's once its final database is built. `make views` builds
+every view from the final database and `make signoff` runs it before the
+sign-off, which compares the committed LEF, Liberty and
 SDC with the ones just built (`[[rebuilt]]`). Each mode's SDC is written by
 `write_sdc` from the flow's constraints on the final database with the tree
 built, and `make views` reads it back at each corner in a fresh OpenROAD
@@ -201,14 +155,14 @@ does not read. The GDS, netlists and SPEF are built, never committed.
 
 | folder | contents |
 |---|---|
-| `rtl/` | the RTL, one module a file |
+| `rtl/` | the RTL, one module a file, without the word counters, which `eco/release_1.2.patch` adds |
 | `tb/` | the self-checking testbench `ldv_tb`, the scan shift and four-state reset benches |
 | `model/` | the bit-exact reference model |
 | `tests/` | `gen_cases.py` and the cases it generates in `tests/cases/` |
-| `flow/` | ORFS configuration, constraints by mode, and our own synthesis, floorplan, SRAM strip, scan, tie, power grid, clock tree, routing and ECO stages |
-| `signoff/` | the sign-off configuration, the specification's limits, the feed points of the drop, and the open items |
-| `views/` | the committed LEF, Liberty and SDC views of each release |
-| `eco/` | release 1.2: the patch of the RTL, model, testbench and cases, its design file, and the registers whose next state it changes; the grade's design file and the patch that makes the grade's bench (`tb/ldv_tb_175.v`) from release 1.2's |
+| `flow/` | ORFS configuration, constraints by mode, the pin file, and our own synthesis, floorplan, SRAM strip, scan, tie, power grid, clock tree, routing and ECO stages |
+| `signoff/` | the sign-off configurations, the specification's limits, the feed points of the drop, and the open items |
+| `views/` | the committed LEF, Liberty and SDC views: the grade's in `views/grade_175/`, release 1.2's in `views/release_1.2/`, and at the top those of the 140 MHz configuration |
+| `eco/` | the word counters' patch of the RTL, model, testbench and cases, the patch that makes the grade's bench, the grade's design file, and release 1.2's ECO inputs (see Releases) |
 | `formal/` | the equivalence proofs for the surviving mutants, and the proof behind the held request words' bound |
 | `doc/` | the specification (`plan.rst`), interface, integration notes and design review |
 | `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
@@ -227,28 +181,24 @@ The CI test command is
 
     make test
 
-It runs, side by side in two chains, `signoff run signoff/ldv_top.toml
---only lock,design,bench,mutants,coverage` and the same for release 1.2
-(`signoff/ldv_top_eco1.toml`, the patched testbench on the patched RTL,
-with the saturation bench as an extra bench), the release flow through
-global placement with `signoff run --early` on its placed database and
+It runs two chains side by side. The first is `signoff run
+signoff/ldv_top.toml --only lock,design,bench,mutants,coverage` (the bench
+of `eco/release_1.2.patch` on the sources of `make source`, ten cases, with
+the counters' saturation bench as an extra bench), the 140 MHz flow through
+global placement with `signoff run --early` on its placed database, and
 `make -C flow check`, which holds the placed design and the flow settings
-to the floorplan and scan targets; and the grade's flow through global
-placement (`make place-175`) with `signoff run signoff/ldv_top_175.toml
---early` on its placed database, and the grade's bench at 5.714 ns on its
-RTL (`make function-175`, `--only lock,design,bench`). Two CI rehearsals
-on fresh clones took 14 and 12 minutes (r18); one with the grade's bench
-took 13 minutes (r19).
+to the floorplan and scan targets. The second is the grade's flow through
+global placement (`make place-175`) with `signoff run
+signoff/ldv_top_175.toml --early` on its placed database, and the grade's
+bench at 5.714 ns on the same RTL (`make function-175`, `--only
+lock,design,bench`). A CI rehearsal on a fresh clone of 5cf0635 took 23 minutes beside two layout runs (r21).
 
-`make signoff` builds every stage of release 1.1 to GDS, the ECO
-included, then release 1.2's ECO on that database (`make eco1`), then the
-grade from synthesis to its ECO (`make final-175`), builds the views of
-all three, runs the three sign-off configurations side by side
-(`--record`, which writes `runs/signoff.csv`) and then the project's own
-checks on each layout, whatever the sign-off gives. On release 1.2 they
-also hold the frozen exceptions in `signoff/ldv_top_eco1.frozen.toml` to
-the ECO's list of removed cells. The own checks are: the floorplan check,
-the scan shift through all eight chains on the final netlist, the
+`make signoff` builds the 140 MHz layout from synthesis to its ECO and GDS
+(`make final`) and the grade's (`make final-175`), builds the views of
+both, runs both sign-off configurations side by side (`--record`, which
+writes `runs/signoff.csv`) and then the project's own checks on each
+layout, whatever the sign-off gives. The own checks are: the floorplan
+check, the scan shift through all eight chains on the final netlist, the
 four-state reset check on the final netlist, the TopMetal2 check on the
 GDS, the accumulator loop of every bin at the design's period (table in
 `build/ldv_top*/acc_paths.rst`), the latency of every workload run, the
@@ -259,118 +209,96 @@ ports' worst slacks through the hand-off SDC beside those through the
 flow's SDC, both modes at every corner (`scripts/views/port_slacks.tcl`,
 table in `build/ldv_top*/port_slacks.txt`). On the grade they also print
 the core reset tree's arrivals (`scripts/reset_arrival.tcl`). The target
-fails if the sign-off or an own check fails. Run r18 took 4 h 20 min
-from an empty `build/` to the end of the own checks, at 8 threads with the
-grade built beside the releases and, once, again from its clock tree.
+fails if the sign-off or an own check fails.
 
-`make proofs` runs the proofs in `formal/` on release 1.1's RTL and `make
-proofs-eco1` on release 1.2's (outside CI, about four and a half minutes
-each in run r17). Both mutant proofs pass on both, and so does the proof
-that the held request words never change within two `clk_core` periods
-before `u_regs` reads them (`formal/handshake.sby`).
+`make proofs` runs the proofs in `formal/` on the sources of `make source`
+(outside CI, about seven minutes in r21). Both mutant proofs pass, and so
+does the proof that the held request words never change within two
+`clk_core` periods before `u_regs` reads them (`formal/handshake.sby`).
 
 ## Status
 
-RTL was frozen at `BIN_COUNT` 12 (commit 58a5449) and changed once after,
-with a run report as the reason (cb615fa, runs r06 and r08; see
-`doc/plan.rst`). Closed: specification, model, RTL, testbench, coverage and
-mutants, placement, clock tree with the SRAM clock lead, routing, ECO, GDS,
-DRC, LVS, drop, gate-level runs and latency, equivalence, crossings, timing
-and electrical rules in both modes at every corner, hand-off views.
-Release 1.2 leaves the frozen RTL as it is: its RTL change is the patch in
-`eco/`, applied to a copy. The grade (release 2.0) adds no RTL change.
+RTL was frozen at `BIN_COUNT` 12 (commit 58a5449) and changed three times
+after, each with its reason in a run record: the capture unit registers the
+host's read word (cb615fa, runs r06 and r08, `doc/plan.rst`), the word
+counters (`eco/release_1.2.patch`, run r14), and the conditioner's
+saturation at `e = -512` (396b371, run r21). Closed: specification, model,
+RTL, testbench, coverage and mutants, placement, clock tree with the SRAM
+clock lead, routing, ECO, GDS, DRC, LVS, drop, gate-level runs and latency,
+equivalence, crossings, timing and electrical rules in both modes at every
+corner, hand-off views.
 
-What the sign-off left out, from its own notes (r13, and the same in r14 for
-release 1.2): LVS and DRC take the SRAMs as black boxes; metal density was not checked;
-the equivalence check compares with `scan_en` at 0, and 3 of 22,789
-compare points (22,951 in release 1.2; `u_zero_cross.crossing_count[5:3]`)
-rest on 20,000 random cycles, not a proof (the same three in the grade,
-r18 and r19); power leaves glitches out; the corner parasitics are
-the nominal extraction scaled by 1.12 and 0.88. The decap capacitance in
-`doc/integration.rst` (about 1.0 nF) is an estimate.
+What the grade's sign-off left out, from its own notes (r21): LVS and DRC take the
+SRAMs as black boxes; metal density was not checked; the equivalence check
+compares with `scan_en` at 0, and 3 of 22,951 compare points of the grade (`u_zero_cross.crossing_count[5:3]`) rest on 20,000 random cycles, not a proof; power leaves glitches out; the
+corner parasitics are the nominal extraction scaled by 1.12 and 0.88. The
+decap capacitance in `doc/integration.rst` (about 1.0 nF) is an estimate.
 
 Open or left as they are, listed so they are not lost:
 
-- Release 2.0: the grade's function at 5.714 ns is judged by the grade's
-  bench (`tb/ldv_tb_175.v`), which moves each configuration write ahead by
-  3 cycles and holds the power-up core reset to 228.6 ns
+- The `clip` case's velocity half rests on the tone it uses: each
+  `e = -512` sample moves the bank's magnitudes by about one part in
+  10,000, so 4 of its 21 measured words show the old miss, and the
+  generator cannot assert that they do, because the model holds only the
+  specified saturation. Its energy half (2 words, the burst-open bit) does
+  not rest on such a choice.
+- The model's `STATUS` bit 0 returns `CTRL.ENABLE` where the RTL returns
+  the enable of the newest block taken (`doc/interface.rst`); the two
+  agree once a run has drained, which is when the cases read it.
+- The grade's function at 5.714 ns is judged by the grade's bench
+  (`tb/ldv_tb_175.v`), which moves each configuration write ahead by 3
+  cycles and holds the power-up core reset to 228.6 ns
   (`eco/bench_175.patch`); the locked bench fails its own write schedule
-  at 6.5 ns and under on the unchanged RTL (r16, r19) and runs on the
-  grade's RTL at 7.142 ns only, as an extra bench, on the RTL alone (an
-  extra bench counts for coverage and mutants, not for the netlist runs or
-  at a release). At a release the mutant figures are the grade's bench's
-  alone: 29 of 30 and 17 of 20.
-- Release 2.0: the flip-flop branch of the core reset tree reaches its
-  loads by 2.290 ns after the stage2 clock edge (r19), over the plan's
-  budget of 2.0 ns (the gate branch: 0.906 ns against 1.3); the paths
-  behind the loads keep +1.821 and +0.552 ns.
-- Release 2.0: `improve_placement` stops with "bad optional access" on the
-  grade's placement, also alone in a fresh session, so the grade's
-  detailed placement runs without it (`ENABLE_DPO = 0`).
-- Release 2.0: the proof of mutant 91 ran at release 1.2's clock ratio
-  only; at the grade's ratio of 7 its harness's own settling lemma fails at
-  step 64 (r17).
-- Release 2.0, repeated code (the `duplicates` tool): the median split by
-  position is written three times, in `flow/reset_tree.tcl`,
-  `flow/gate_clone.tcl` and `flow/clock_spread.tcl`, and
-  `scripts/reset_arrival.tcl` and `scripts/slack_classes.tcl` share their
-  opening; `formal/handshake.sv` repeats much of the mutant 91 harness.
-  They are left so that the grade's scripts stay those that built runs r18
-  and r19 (r19 changed only `flow/clock_spread.tcl`'s load filter).
-- Release 2.0: LOG0's clock branch reaches only 0.729 ns of lead by the
-  flow's estimate (0.778 ns in sign-off, r19), against the 1.0 ns aimed
-  at, because its repeater chain alone takes that long; its read keeps
-  +0.301 ns, the grade's worst setup path.
-
-- Release 1.2: `repair_antennas` crashes (signal 11 in
-  `RepairAntennas::setDiodeLoc`) on the ECO's layout, also in a fresh
-  session, so the release 1.2 ECO places its own diodes
-  (`flow/eco1_antennas.tcl`) and runs the timing ECO with
-  `MAX_REPAIR_ANTENNAS_ITER_DRT = 0`.
-- Release 1.2: the new cones take the core reset from its buffer tree,
-  which took 0.38 ns from the worst path (`u_reset_sync_core.stage2` to
-  the log record gate, +0.567 to +0.184 ns); a reset buffer of their own
-  was not tried. The new flops were legalized up to 246 um from their mean
-  spot, since only runs of decap and filler sites are free.
-- Release 1.2: mutant 0 (address bit 4 of the `WORD_COUNT` compare) is
-  caught only by the saturation bench, which does not count at a release.
-  The proofs of mutants 91 and 100 pass on the patched RTL too (r17), mutant
-  91 with `clk_reg` at 5 to 6 `clk_core` periods, not at the 175 MHz
-  grade's 7.
-  The saturation at 65,535 is tested on the RTL only.
-
+  at 6.5 ns and under on this RTL and runs on the grade's RTL at 7.142 ns
+  only, as an extra bench, on the RTL alone (an extra bench counts for
+  coverage and mutants, not for the netlist runs or at a release).
+- The grade: the flip-flop branch of the core reset tree reaches its loads
+  by 2.481 ns after the stage2 clock edge (r21), over the plan's budget of
+  2.0 ns; the paths behind the loads keep their slack.
+- The grade: `improve_placement` stops with "bad optional access" on its
+  placement, also alone in a fresh session, so its detailed placement runs
+  without it (`ENABLE_DPO = 0`).
+- The grade: the proof of mutant 91 runs at the 140 MHz clock ratio only;
+  at the grade's ratio of 7 its harness's own settling lemma fails at step
+  64 (r17).
+- Repeated code (the `duplicates` tool): the median split by position is
+  written three times, in `flow/reset_tree.tcl`, `flow/gate_clone.tcl`
+  and `flow/clock_spread.tcl`, and `scripts/reset_arrival.tcl` and
+  `scripts/slack_classes.tcl` share their opening; `formal/handshake.sv`
+  repeats much of the mutant 91 harness.
+- Release 1.3's ECO (r21) ran the detailed router once for its touched
+  nets, five times for antenna diodes, once more for the nets that the
+  route stage's diodes took over the fanout limit, and then again for
+  antenna diodes: each round left one or two nets over the rule, and each
+  detailed route took about 16 minutes at 7 threads beside other runs.
+  Splitting those nets before the first route, and finding why a diode
+  each round does not mend the net, would save most of it. Its sign-off
+  has not run.
+- Mutant 0 (address bit 4 of the `WORD_COUNT` compare) is caught only by
+  the counters' saturation bench, which does not count at a release; the
+  saturation at 65,535 is tested on the RTL only.
 - Mutant 91 (the host port clears its held request words on the same
   `clk_reg` edge as the request level, instead of a cycle later) survives
   the testbench. `formal/mutant_91.sby` proves by k-induction of depth 72
   (smtbmc with Yices) that it never reaches `reg_ack`, `reg_rdata` or the
   settings, under the interface's host and reset rules and reads answered
-  1 to 8 cycles after their request. Proved lemmas state that the two
-  copies differ only in the first three `clk_reg` cycles of a port reset.
-  It does show at the port's own outputs, so no test at the pins can kill
-  it. With Z3 the same task ends at its 900 s time-out undecided: without
-  `--stbv` the base case had reached step 38 of 72 and the induction had
-  worked back to step 12, and with `--stbv` step 35 and step 20 (runs of
-  this release, same RTL). Yices is sound to use here because the logic
-  under the proof holds no arithmetic wider than a 4-bit count: after
-  `prep`, `ldv_regs` and `ldv_host_port` hold only 12-bit address
-  comparators, multiplexers, gates and flip-flops, and the proof harness
-  adds 2- to 4-bit cycle counters, so no wide sum is left in which the
-  two solvers' bit-vector arithmetic could differ. The proof of mutant 100
-  keeps Z3.
-- Mutant 100 survives the testbench, and `formal/mutant_100.sby` proves by k-induction
-  (smtbmc, Z3) that it never shows where `est_run_start` is read: the
-  mutant inverts the register's next value, and the consumers read it
-  only on `est_strobe`, 12 cycles after each load, with blocks at least 16
-  cycles apart. The proof assumes that spacing of `peak_strobe` and takes
-  the observation point (`est_strobe`) from the RTL. The mutant does show
-  on `est_run_start` between reads, but nothing reads it there, so no
-  testbench case can kill it.
+  1 to 8 cycles after their request. It does show at the port's own
+  outputs, so no test at the pins can kill it. With Z3 the same task ends
+  at its 900 s time-out undecided (r13). Yices is sound to use here because
+  the logic under the proof holds no arithmetic wider than a 4-bit count:
+  12-bit address comparators, multiplexers, gates and flip-flops, and the
+  harness's 2- to 4-bit cycle counters. The proof of mutant 100 keeps Z3.
+- Mutant 100 survives the testbench, and `formal/mutant_100.sby` proves by
+  k-induction (smtbmc, Z3) that it never shows where `est_run_start` is
+  read: the mutant inverts the register's next value, and the consumers
+  read it only on `est_strobe`, 12 cycles after each load, with blocks at
+  least 16 cycles apart. The mutant does show on `est_run_start` between
+  reads, but nothing reads it there, so no testbench case can kill it.
 - The capture SRAMs share their write word, address and enables, so those
-  registers are left to the placer and their nets run up to 681 um; every
-  SRAM input is under 0.5 ns at the slow corner (worst 0.367 ns, CAP1
-  `A_MEN`).
+  registers are left to the placer and their nets run long; every SRAM
+  input is under 0.5 ns at the slow corner.
 - The ECO keeps the setup and hold margins of 0.15 ns that were set when
   it routed every net again. With only touched nets routed again they
   could be smaller; that was not measured.
-- A hold cell that the ECO places inside an SRAM halo is legalized up to
-  75 um from its spot (`hold4706` in r13); timing and slew met with it.
+- `signoff/ldv_top_lp.limits.toml` (power at most 45 mW at 140 MHz) is
+  part of the locked limits; no configuration builds against it yet.
