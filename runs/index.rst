@@ -221,7 +221,7 @@ SRAMs, in um2.
      - 1,377,294
    * - r21_release (grade)
      - 764cb38 (built from an empty ``build/`` at 396b371, sign-off at c3a5dee)
-     - release 2.1: the 175 MHz grade with the mended conditioner, laid out anew to GDS and signed off: SIGNOFF PASS ldv_top_175 (31); power 74.98 mW, drop 0.157%, clock slew 82.9 ps
+     - release 2.1: the 175 MHz grade with the mended conditioner, laid out anew to GDS and signed off: SIGNOFF PASS ldv_top_175 (31, and 32 with ``--release``); power 74.98 mW, drop 0.157%, clock slew 82.9 ps
      - +0.268 (sign-off, extracted)
      - 0.0
      - +0.143 (fast corner)

@@ -150,7 +150,12 @@ DRC, LVS, antenna                      0, clean, 0                   0, clean, 0
 The LEF that ``make views-175`` wrote is the committed file (release
 1.2's); the Liberty and SDC views are new and committed in
 ``views/grade_175/``. ``runs/signoff.csv`` holds the grade's rows of this
-run (764cb38). «RELEASE_175»
+run (764cb38). ``signoff run signoff/ldv_top_175.toml --release -j 8``
+on the same build at 764cb38 (``--out build/signoff/release_175``, 27
+minutes)::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ldv_top_175: 32 passed; not applicable: levels, faults
 
 Release 1.3, the 140 MHz build
 ------------------------------

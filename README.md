@@ -36,7 +36,9 @@ grade's sign-off:
 
     SIGNOFF PASS ldv_top_175: 31 passed; not applicable: levels, faults, record
 
-and every own check passed on its layout. The 140 MHz
+and every own check passed on its layout. `signoff run
+signoff/ldv_top_175.toml --release` on the same build then gave `SIGNOFF
+PASS ldv_top_175: 32 passed; not applicable: levels, faults`. The 140 MHz
 layout was still in its ECO's antenna rounds when this work landed, so
 its views, sign-off and own checks have not run; `signoff/pending` lists
 it (`ldv_top:*`). Until release 1.3 is signed off, the signed-off 140 MHz
