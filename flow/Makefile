@@ -69,7 +69,7 @@ finish: route
 # Timing ECO on the routed database, as its own flow variant
 ECO_VARIANT ?= eco
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/ldv_top/$(ECO_VARIANT)
-ECO_INPUTS = $(RESULTS)/5_route.odb $(addprefix $(ROOT)/flow/,eco.tcl eco_extract.tcl eco_report.tcl eco_fanout.tcl layer_rc.tcl global_route_layers.tcl config.mk)
+ECO_INPUTS = $(RESULTS)/5_route.odb $(addprefix $(ROOT)/flow/,eco.tcl eco_extract.tcl eco_report.tcl eco_fanout.tcl eco_antennas.tcl layer_rc.tcl global_route_layers.tcl config.mk)
 eco: route
 	$(MAKE) $(ECO_RESULTS)/6_final.odb
 
@@ -128,7 +128,7 @@ route-175: cts-175
 # The grade's timing ECO, with the data transition limit of its SDC
 GRADE_ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/ldv_top/eco175
 GRADE_ECO_ORFS = $(subst FLOW_VARIANT=g175,FLOW_VARIANT=eco175,$(GRADE_ORFS)) ECO_SLEW_LIMIT=0.857 ECO_SLEW_CHECK=0.74
-GRADE_ECO_INPUTS = $(GRADE_RESULTS)/5_route.odb $(addprefix $(ROOT)/flow/,eco.tcl eco_extract.tcl eco_report.tcl eco_fanout.tcl \
+GRADE_ECO_INPUTS = $(GRADE_RESULTS)/5_route.odb $(addprefix $(ROOT)/flow/,eco.tcl eco_extract.tcl eco_report.tcl eco_fanout.tcl eco_antennas.tcl \
                    layer_rc.tcl global_route_layers.tcl config.mk config_175.mk)
 
 .PHONY: final-175

@@ -398,23 +398,25 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # detailed route and antenna repair
 # The route stage put diodes on every net within ANTENNA_RATIO_MARGIN
 # percent of the ratio; here only real violations of the new routes get
-# more, as each round is another detailed route.
+# more (eco_antennas.tcl), as each round is another detailed route. The
+# first route is kept as 5_4_eco_routed.odb, a build product from which
+# the antenna rounds can be studied without routing again.
+source [file join $::env(LDV_FLOW_DIR) eco_antennas.tcl]
 check_placement -verbose
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
-for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route {*}$route_args
-}
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
+set antenna_cells [eco_antenna_rounds $block $route_args $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)]
 
 source [file join $::env(LDV_FLOW_DIR) eco_fanout.tcl]
 if {$split_nets ne ""} {
     detailed_route {*}$route_args
-    for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
-        repair_antennas
-        detailed_route {*}$route_args
-    }
+    set more [eco_antenna_rounds $block $route_args $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)]
+    set antenna_cells [list [expr {[lindex $antenna_cells 0] + [lindex $more 0]}] \
+        [expr {[lindex $antenna_cells 1] + [lindex $more 1]}]]
 }
+puts [format "ECO repairs: %-34s %6d" "antenna diodes" [lindex $antenna_cells 0]]
+puts [format "ECO repairs: %-34s %6d" "antenna buffers" [lindex $antenna_cells 1]]
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if {![design_is_routed]} {
     utl::error FLW 930 "the ECO left unrouted nets"
