@@ -66,6 +66,10 @@ proc eco_antenna_rounds {block route_args rounds} {
     set seen [dict create]
     set diodes 0
     set buffers 0
+    # names stay unique over every call of one session
+    if {![info exists ::eco_antenna_cells]} {
+        set ::eco_antenna_cells 0
+    }
     for {set round 0} {$round <= $rounds} {incr round} {
         set violations [eco_antenna_violations $report]
         puts "ECO antennas: round $round, [llength $violations] gate pins over the ratio"
@@ -113,7 +117,9 @@ proc eco_antenna_rounds {block route_args rounds} {
                 set y [expr {([$driver_box yMin] + [$box yMin]) / 2}]
                 insert_buffer -load_pins [get_pins $inst_name/$pin_name] -buffer_cell sg13g2_buf_2 \
                     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                    -buffer_name eco_antenna_buffer_$buffers -net_name eco_antenna_net_$buffers
+                    -buffer_name eco_antenna_buffer_$::eco_antenna_cells \
+                    -net_name eco_antenna_net_$::eco_antenna_cells
+                incr ::eco_antenna_cells
                 set buffer_net [[$inst findITerm $pin_name] getNet]
                 set buffer ""
                 foreach term [$buffer_net getITerms] {
@@ -133,7 +139,11 @@ proc eco_antenna_rounds {block route_args rounds} {
                 continue
             }
             dict set seen $inst_name/$pin_name 1
-            set diode [odb::dbInst_create $block $diode_master eco_antenna_diode_$diodes]
+            set diode [odb::dbInst_create $block $diode_master eco_antenna_diode_$::eco_antenna_cells]
+            if {$diode eq "NULL"} {
+                utl::error FLW 956 "eco_antennas.tcl: no diode eco_antenna_diode_$::eco_antenna_cells"
+            }
+            incr ::eco_antenna_cells
             incr diodes
             [$diode findITerm A] connect $net
             lappend nets $net
