@@ -70,6 +70,8 @@ finish: route
 ECO_VARIANT ?= eco
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/ldv_top/$(ECO_VARIANT)
 ECO_INPUTS = $(RESULTS)/5_route.odb $(addprefix $(ROOT)/flow/,eco.tcl eco_extract.tcl eco_report.tcl eco_fanout.tcl eco_antennas.tcl layer_rc.tcl global_route_layers.tcl config.mk)
+CLOCK_ECO_INPUTS = $(addprefix $(ROOT)/flow/,eco_clock.tcl eco_antennas.tcl eco_extract.tcl eco_report.tcl \
+                   layer_rc.tcl global_route_layers.tcl config.mk)
 eco: route
 	$(MAKE) $(ECO_RESULTS)/6_final.odb
 
@@ -83,6 +85,20 @@ define timing_eco
 	$(1) RUN_SCRIPT=$(ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	    ECO_EXTRACT_DB=5_route.odb ECO_EXTRACT_STEM=5_4_eco_input run
 	$(1) RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	mv $(3)/6_1_fill.odb $(3)/5_5_eco.odb
+	mv $(3)/6_1_fill.sdc $(3)/5_5_eco.sdc
+endef
+
+# Clock leaves over the slew limit on the ECO's database (eco_clock.tcl,
+# at the typical corner on the nominal extraction), then the final
+# database, its report and GDS, and the wires that changed. Arguments: the
+# ORFS command with its variant, the route stage's results and the ECO's
+# results.
+define clock_eco
+	$(1) RUN_SCRIPT=$(ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract \
+	    ECO_EXTRACT_DB=5_5_eco.odb ECO_EXTRACT_STEM=5_5_eco run
+	$(1) CORNERS=typ RUN_SCRIPT=$(ROOT)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_5_eco_clock \
+	    ECO_CLOCK_DB=5_5_eco.odb ECO_CLOCK_SPEF=5_5_eco.spef ECO_CLOCK_SLEW=0.135 run
 	$(1) do-6_report do-gds
 	$(1) RUN_SCRIPT=$(ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_report \
 	    ECO_EXTRACT_DB=6_1_fill.odb ECO_EXTRACT_STEM=5_5_eco_output ECO_EXTRACT_REPORT=1 run
@@ -91,8 +107,11 @@ define timing_eco
 	grep -q "^WIRES: nets routed again" $(subst /results/,/logs/,$(3))/5_6_eco_wires.log
 endef
 
-$(ECO_RESULTS)/6_final.odb: $(ECO_INPUTS)
+$(ECO_RESULTS)/5_5_eco.odb: $(ECO_INPUTS)
 	$(call timing_eco,$(ORFS) FLOW_VARIANT=$(ECO_VARIANT),$(RESULTS),$(ECO_RESULTS))
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_5_eco.odb $(CLOCK_ECO_INPUTS)
+	$(call clock_eco,$(ORFS) FLOW_VARIANT=$(ECO_VARIANT),$(RESULTS),$(ECO_RESULTS))
 
 clean:
 	rm -rf $(WORK_HOME) $(PLACED)
@@ -135,5 +154,8 @@ GRADE_ECO_INPUTS = $(GRADE_RESULTS)/5_route.odb $(addprefix $(ROOT)/flow/,eco.tc
 final-175: route-175
 	$(MAKE) $(GRADE_ECO_RESULTS)/6_final.odb
 
-$(GRADE_ECO_RESULTS)/6_final.odb: $(GRADE_ECO_INPUTS)
+$(GRADE_ECO_RESULTS)/5_5_eco.odb: $(GRADE_ECO_INPUTS)
 	$(call timing_eco,$(GRADE_ECO_ORFS),$(GRADE_RESULTS),$(GRADE_ECO_RESULTS))
+
+$(GRADE_ECO_RESULTS)/6_final.odb: $(GRADE_ECO_RESULTS)/5_5_eco.odb $(CLOCK_ECO_INPUTS) $(ROOT)/flow/config_175.mk
+	$(call clock_eco,$(GRADE_ECO_ORFS),$(GRADE_RESULTS),$(GRADE_ECO_RESULTS))

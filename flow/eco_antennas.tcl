@@ -66,9 +66,14 @@ proc eco_antenna_rounds {block route_args rounds} {
     set seen [dict create]
     set diodes 0
     set buffers 0
-    # names stay unique over every call of one session
+    # names stay unique over every call of one session, and over the
+    # sessions that edit one database
     if {![info exists ::eco_antenna_cells]} {
         set ::eco_antenna_cells 0
+    }
+    while {[$block findInst eco_antenna_diode_$::eco_antenna_cells] ne "NULL"
+           || [$block findInst eco_antenna_buffer_$::eco_antenna_cells] ne "NULL"} {
+        incr ::eco_antenna_cells
     }
     for {set round 0} {$round <= $rounds} {incr round} {
         set violations [eco_antenna_violations $report]
