@@ -2,19 +2,19 @@ name,figure,value
 ldv_top,bench_cycles_per_word,16
 ldv_top,bench_latency_cycles,35
 ldv_top,bench_samples_per_cycle,1
-ldv_top,cell_area_um2,974180
+ldv_top,cell_area_um2,986039
 ldv_top,core_area_um2,2.26481e+06
 ldv_top,die_area_um2,2.3328e+06
-ldv_top,excepted_endpoints,15212
+ldv_top,excepted_endpoints,15324
 ldv_top,exceptions,13
-ldv_top,hold_slack_ns,0.116879
+ldv_top,hold_slack_ns,0.095071
 ldv_top,max_delays_ns,47.142
 ldv_top,period_ns,7.142
-ldv_top,power_mw,60.7209
-ldv_top,setup_slack_ns,0.567003
-ldv_top,synth_cells,47409
-ldv_top,timed_endpoints,36744
-ldv_top,wire_length_um,2.22081e+06
+ldv_top,power_mw,59.8645
+ldv_top,setup_slack_ns,0.19516
+ldv_top,synth_cells,47815
+ldv_top,timed_endpoints,37018
+ldv_top,wire_length_um,2.23307e+06
 ldv_top_175,bench_cycles_per_word,16
 ldv_top_175,bench_latency_cycles,35
 ldv_top_175,bench_samples_per_cycle,1
