@@ -50,16 +50,28 @@ fast    1.721        0.176       1.364         0.172
 ======  ===========  ==========  ============  ===========
 
 The Liberty views carry the grade's port timing, so the chip's timing of
-the block comes from ``views/grade_175/`` for the grade and
-``views/release_1.2/`` for 140 MHz.
+the block comes from ``views/grade_175/`` for the grade and ``views/``
+for 140 MHz (release 1.3).
 
-Release 1.3, the same RTL at 140 MHz laid out anew, is not yet signed off
-(``README.md``). Release 1.2 is the signed-off 140 MHz macro. It adds the
-three word counters to release 1.1 as a functional ECO (run r14), with
-chain 2 at 1,065 flip-flops and port timing within 0.05 ns of release
-1.1's, and it gives ``y = -512`` for ``e = -512``. The rest of this
-document describes release 1.1, and its figures come from run r13 unless
-the text says otherwise.
+Release 1.3 is the signed-off 140 MHz macro: the RTL of release 2.1 laid
+out anew at 140 MHz (runs r21 and r22), with release 1.2's pins, outline
+and LEF and its own Liberty and SDC views in ``views/``. It gives
+``y = -511`` for ``e = -512``. Its figures are in ``README.md`` and
+``runs/r22_release.rst``; worst port slacks through its hand-off SDC, mode
+``func``, in ns (``build/ldv_top/port_slacks.txt``, r22):
+
+======  ===========  ==========  ============  ===========
+corner  input setup  input hold  output setup  output hold
+======  ===========  ==========  ============  ===========
+slow    1.926        0.494       1.967         0.419
+typ     2.763        0.302       2.507         0.241
+fast    3.215        0.171       2.786         0.142
+======  ===========  ==========  ============  ===========
+
+The rest of this document describes release 1.1, whose pins, outline,
+power straps, port budgets and scan ports release 1.3 keeps. The clock
+insertion delays, Liberty arcs, scan chain lengths and decap counts below
+are release 1.1's and were not recomputed for release 1.3.
 
 Every figure below comes from the release run r13 (release 1.1): its
 final database (``build/flow/results/ihp-sg13g2/ldv_top/eco/6_final.odb``),

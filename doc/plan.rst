@@ -661,7 +661,7 @@ is +0.184 ns and hold +0.115 ns (``runs/r14_release.rst``).
 
 Release 1.3 has release 1.2's RTL with the conditioner's saturation at
 ``e = -512`` mended, laid out anew from synthesis with the flow of release
-1.1 and the pins of ``flow/ldv_top.pins.tcl`` (run r21). Release 2.1 is
+1.1 and the pins of ``flow/ldv_top.pins.tcl`` (runs r21 and r22). Release 2.1 is
 the 175 MHz grade of the same RTL (The 175 MHz grade).
 
 The 175 MHz grade

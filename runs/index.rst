@@ -239,3 +239,13 @@ SRAMs, in um2.
      - 0 (route stage)
      - not read
      - not read
+   * - r22_release
+     - 24d122a (r21's route stage from 396b371; ECO and clock leaf stage at 5b31f19, sign-off at 3fcca29)
+     - release 1.3 at 140 MHz: the ECO with its own antenna rounds (48 min where r21's had not ended), a clock buffer in front of two far clock sinks, and signed off: SIGNOFF PASS ldv_top (30); power 59.86 mW, drop 0.141%
+     - +0.195 (sign-off, extracted)
+     - 0.0
+     - +0.095 (fast corner, mode shift)
+     - 0 (global route)
+     - 0 (router and KLayout deck)
+     - 57,115
+     - 1,370,354

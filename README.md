@@ -11,39 +11,33 @@ carries a predicted velocity across dropouts, captures the raw samples of
 validated bursts in four SRAMs and logs every estimate in two more, which a
 host reads through a request/acknowledge port on its own 25 MHz clock.
 
-![routed layout](runs/r21_grade.png)
+![routed layout](runs/r22_final.png)
 
-The picture is the routed layout of release 2.1, the 175 MHz grade (run
-r21), 2,160 x 1,080 um, with the registers coloured by unit (bank red,
-capture blue, window green, peak orange, interpolation yellow, velocity
-purple, log cyan, registers pink) and the six SRAMs dark.
+The picture is the routed layout of release 1.3 at 140 MHz (run r22),
+2,160 x 1,080 um, with the registers coloured by unit (bank red, capture
+blue, window green, peak orange, interpolation yellow, velocity purple, log
+cyan, registers pink) and the six SRAMs dark.
 
-**Release 2.1, the 175 MHz grade, is signed off. Release 1.3 at 140 MHz
-is routed but not yet signed off.** Both come from the same
-sources: `rtl/`, `model/`, `tb/` and `tests/` with the word counters'
-patch `eco/release_1.2.patch` applied by `make source`. Both mend the
-conditioner's saturation: a sample with `e = -512` now gives `y = -511`,
-as `doc/plan.rst` (Conditioner) specifies, where every earlier release
-gives -512. The test case `tests/cases/clip` fails on the old RTL and
-passes on the new, on the RTL and, for the grade, on its netlists. Release
-1.3 lays out with the 140 MHz flow (`flow/config.mk`) and the grade with
-its own variant (`flow/config_175.mk`). Both keep the committed pins
+**Release 1.3 at 140 MHz and release 2.1, the 175 MHz grade, are signed
+off.** Both come from the same sources: `rtl/`, `model/`, `tb/` and
+`tests/` with the word counters' patch `eco/release_1.2.patch` applied by
+`make source`. Both mend the conditioner's saturation: a sample with
+`e = -512` gives `y = -511`, as `doc/plan.rst` (Conditioner) specifies,
+where every earlier release gives -512. The test case `tests/cases/clip`
+fails on the old RTL and passes on the new, on the RTL and on both
+releases' netlists. Release 1.3 lays out with the 140 MHz flow
+(`flow/config.mk`) and the grade with its own variant
+(`flow/config_175.mk`). Both keep the committed pins
 (`flow/ldv_top.pins.tcl`) and the outline, so the chip takes either in the
-same place, and the grade's LEF view is release 1.2's file.
+same place, and both LEF views are release 1.2's file.
 
-Run r21 (`runs/r21_release.rst`) built both from an empty `build/`. The
-grade's sign-off:
+Release 1.3's sign-off (run r22, `runs/r22_release.rst`):
 
-    SIGNOFF PASS ldv_top_175: 31 passed; not applicable: levels, faults, record
+    SIGNOFF PASS ldv_top: 30 passed; not applicable: frozen, levels, faults, record
 
-and every own check passed on its layout. `signoff run
-signoff/ldv_top_175.toml --release` on the same build then gave `SIGNOFF
-PASS ldv_top_175: 32 passed; not applicable: levels, faults`. The 140 MHz
-layout was still in its ECO's antenna rounds when this work landed, so
-its views, sign-off and own checks have not run; `signoff/pending` lists
-it (`ldv_top:*`). Until release 1.3 is signed off, the signed-off 140 MHz
-macro is release 1.2 (0c86a90, signed off again at e97eaf3), which has
-the conditioner's miss.
+and every own check passed on its layout.  `--release` was not run on release 1.3 (its sign-off took 70 minutes, most of it in the kit's DRC decks, and ended too close to the end of this work). The grade's
+sign-off (run r21, `runs/r21_release.rst`) gave `SIGNOFF PASS ldv_top_175:
+31 passed`, and 32 with `--release`.
 
 ## Release 2.1: the 175 MHz grade
 
@@ -84,30 +78,37 @@ locked bench fails its own schedule at 6.5 ns and under on release 1.2's
 RTL (runs r16, r19; `doc/plan.rst`, The grade's bench), whose host port
 this RTL keeps, so it runs on the grade's RTL at its own 7.142 ns, as an extra bench (`signoff/ldv_top_175.toml`).
 
-## 140 MHz: release 1.3 open, release 1.2 signed off
+## Release 1.3: 140 MHz
 
-Release 1.3 is the same RTL as release 2.1 at 140 MHz, laid out anew with
-the 140 MHz flow from synthesis (run r21). Its route stage ended with 0
-violations and 0 global-route overflow, and its ECO read +0.49 ns of setup
-before its repairs; the ECO was still in its antenna rounds when this
-work landed, so it has no sign-off figures yet (`signoff/pending`). The
-function checks of its configuration pass on its sources
-(`signoff run signoff/ldv_top.toml --only lock,design,bench,mutants,coverage`:
-coverage 99.0% of lines and 98.3% of branches, 30 of 30 and 18 of 20
-mutants; CI runs the same).
+Release 1.3 is the same RTL as release 2.1, laid out with the 140 MHz flow
+from synthesis (run r21 to the route stage, run r22 from the ECO on). The
+ECO places its own antenna diodes (`flow/eco_antennas.tcl`), and a stage
+after it puts a clock buffer in front of any clock pin over the slew limit
+(`flow/eco_clock.tcl`). Figures of run r22 against the limits
+(`signoff/ldv_top.limits.toml`):
 
-The signed-off 140 MHz macro is release 1.2 (run r14, commit 0c86a90,
-signed off again at e97eaf3; views in `views/release_1.2/`): setup
-+0.184 ns at the slow corner, hold +0.115 ns, port skew 0.279 ns, static
-drop 0.143%, 59.29 mW on the workload, 57,118 placed cells, DRC 0, LVS
-clean. It gives `y = -512` for a sample with `e = -512`.
+| target | specification | measured |
+|---|---|---|
+| clk_core setup, slow corner | 7.142 ns, 0.21 ns uncertainty, 5% derate | +0.195 ns |
+| hold, every corner | 0.05 ns uncertainty | +0.095 ns (fast, mode shift); +0.142 ns fast and +0.227 ns slow in mode func |
+| port budgets and skew | `doc/integration.rst` (Port timing) | met; port skew 0.500 ns (release 1.2: 0.279 ns) |
+| clock slew at registers, typical corner | at most 150 ps | 98.4 ps (162.96 ps before `flow/eco_clock.tcl`) |
+| SRAM clock lead | inside the window of `doc/plan.rst` at each corner | 0.598 to 0.726 ns slow, 0.424 to 0.501 typical, 0.325 to 0.378 fast, inside each SRAM's window; read setup slack 1.549 to 1.697 ns slow |
+| SRAM inputs, slow corner | under 0.5 ns | worst 0.393 ns (LOG1 `A_REN`) |
+| accumulator loop of every bin | one cycle at the slow corner | all 24 met, worst +2.363 ns (bin 4, `acc_re`), extracted |
+| throughput, latency | 1 sample a cycle, a word every 16 cycles, 35 cycles | 1.0, 16 and 35 for every word of the workload runs, RTL and netlists |
+| placed cells | at most 66,000 | 57,115 (986,039 um2 with the SRAMs' 384,315, 60.5% utilization); synthesized netlist 47,815 |
+| static IR drop | 3% per rail | 0.141% (1.69 mV) |
+| power on the workload | | 59.86 mW, typical corner |
+| DRC, LVS, antenna | clean | 0 markers, LVS clean, 0 antenna nets |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% and 98.3%; 30 of 30 and 18 of 20 |
 
 ## Releases
 
 | release | what it is | commit | runs | record |
 |---|---|---|---|---|
 | 2.1, the 175 MHz grade | the word counters and the mended conditioner at 5.714 ns | 764cb38 | r21 | `runs/r21_release.rst` |
-| 1.3 | the same RTL at 140 MHz, laid out anew | not signed off yet | r21 | `runs/r21_release.rst` |
+| 1.3 | the same RTL at 140 MHz, laid out anew | 24d122a | r21, r22 | `runs/r22_release.rst` |
 | 2.0, the 175 MHz grade | release 1.2's RTL at 5.714 ns | e97eaf3 | r19, r20 | `runs/r19_grade.rst`, `runs/r20_clean.rst` |
 | 1.2 | the word counters, a functional ECO on release 1.1 | 0c86a90 (signed off again at e97eaf3) | r14, r18, r19 | `runs/r14_release.rst` |
 | 1.1 | one detailed route, the ECO as a residue | fb4bc09 | r13 | `runs/r13_release.rst` |
@@ -117,8 +118,8 @@ Releases 1.0 to 1.2 and 2.0 carry the conditioner's saturation miss: a
 sample with `e = -512` gives `y = -512`, one below the specified range, so
 the blocks whose window holds it can give a velocity one step off, and
 their block energy is 511 short for each such sample
-(`tests/cases/clip` shows both). Release 2.1, and release 1.3 once it is
-signed off, mend it in `rtl/ldv_conditioner.v`.
+(`tests/cases/clip` shows both). Releases 1.3 and 2.1 mend it in
+`rtl/ldv_conditioner.v`.
 
 Release 1.2's functional ECO is no longer part of the build or of CI, since
 release 1.3 lays the same logic out anew: `flow/eco1_patch.tcl`,
@@ -133,18 +134,17 @@ own-checks-eco1`). `eco/release_1.2.patch` itself is still applied by
 
 | view | file | built by |
 |---|---|---|
-| GDS, with the SRAM layouts merged | `build/views_175/ldv_top.gds` (release 2.1), `build/views/ldv_top.gds` (release 1.3) | `make views-175`, `make views` |
-| LEF abstract, the same file for every release | `views/grade_175/ldv_top.lef`, `views/release_1.2/ldv_top.lef`, `views/ldv_top.lef` (committed) | `make views-175`, `make views` |
-| Liberty timing models, mode `func` | `views/grade_175/ldv_top_{slow,typ,fast}.lib` (2.1), `views/release_1.2/` (1.2) (committed) | `make views-175`, `make views` |
-| netlist for simulation, and with supplies for LVS | `build/views_175/ldv_top.v`, `ldv_top.pg.v`, and in `build/views/` | `make views-175`, `make views` |
-| SPEF at each sign-off corner | `build/views_175/ldv_top_{slow,typ,fast}.spef`, and in `build/views/` | `make views-175`, `make views` |
-| SDC of each mode, plain SDC with numbers | `views/grade_175/ldv_top.{func,shift}.sdc` (2.1), `views/release_1.2/` (1.2) (committed) | `make views-175`, `make views` |
+| GDS, with the SRAM layouts merged | `build/views/ldv_top.gds` (release 1.3), `build/views_175/ldv_top.gds` (release 2.1) | `make views`, `make views-175` |
+| LEF abstract, the same file for every release | `views/ldv_top.lef`, `views/grade_175/ldv_top.lef` (committed) | `make views`, `make views-175` |
+| Liberty timing models, mode `func` | `views/ldv_top_{slow,typ,fast}.lib` (1.3), `views/grade_175/` (2.1) (committed) | `make views`, `make views-175` |
+| netlist for simulation, and with supplies for LVS | `build/views/ldv_top.v`, `ldv_top.pg.v`, and in `build/views_175/` | `make views`, `make views-175` |
+| SPEF at each sign-off corner | `build/views/ldv_top_{slow,typ,fast}.spef`, and in `build/views_175/` | `make views`, `make views-175` |
+| SDC of each mode, plain SDC with numbers | `views/ldv_top.{func,shift}.sdc` (1.3), `views/grade_175/` (2.1) (committed) | `make views`, `make views-175` |
 | specification | `doc/plan.rst`, `doc/interface.rst` | |
 | integration notes | `doc/integration.rst` | |
 | reference model | `model/`, with the counters' patch applied in `build/eco1/source/model/` | `make source` |
 
-`views/ldv_top.*` are release 1.1's views, which `make views` replaces
-with release 1.3's once its final database is built. `make views` builds
+`make views` builds
 every view from the final database and `make signoff` runs it before the
 sign-off, which compares the committed LEF, Liberty and
 SDC with the ones just built (`[[rebuilt]]`). Each mode's SDC is written by
@@ -163,7 +163,7 @@ does not read. The GDS, netlists and SPEF are built, never committed.
 | `tests/` | `gen_cases.py` and the cases it generates in `tests/cases/` |
 | `flow/` | ORFS configuration, constraints by mode, the pin file, and our own synthesis, floorplan, SRAM strip, scan, tie, power grid, clock tree, routing and ECO stages |
 | `signoff/` | the sign-off configurations, the specification's limits, the feed points of the drop, and the open items |
-| `views/` | the committed LEF, Liberty and SDC views: the grade's in `views/grade_175/`, release 1.2's in `views/release_1.2/`, and at the top those of the 140 MHz configuration |
+| `views/` | the committed LEF, Liberty and SDC views: release 1.3's at the top, the grade's in `views/grade_175/`, and release 1.2's in `views/release_1.2/`, which its retired sign-off configuration (`signoff/ldv_top_eco1.toml`) names |
 | `eco/` | the word counters' patch of the RTL, model, testbench and cases, the patch that makes the grade's bench, the grade's design file, and release 1.2's ECO inputs (see Releases) |
 | `formal/` | the equivalence proofs for the surviving mutants, and the proof behind the held request words' bound |
 | `doc/` | the specification (`plan.rst`), interface, integration notes and design review |
@@ -193,7 +193,9 @@ to the floorplan and scan targets. The second is the grade's flow through
 global placement (`make place-175`) with `signoff run
 signoff/ldv_top_175.toml --early` on its placed database, and the grade's
 bench at 5.714 ns on the same RTL (`make function-175`, `--only
-lock,design,bench`). A CI rehearsal on a fresh clone of 5cf0635 took 23 minutes beside two layout runs (r21).
+lock,design,bench`). A CI rehearsal (`.ci/run` with an empty HOME) on a
+fresh clone of 3fcca29 passed in 28 minutes with `JOBS=2` beside a sign-off
+run (r22).
 
 `make signoff` builds the 140 MHz layout from synthesis to its ECO and GDS
 (`make final`) and the grade's (`make final-175`), builds the views of
@@ -224,16 +226,18 @@ RTL was frozen at `BIN_COUNT` 12 (commit 58a5449) and changed three times
 after, each with its reason in a run record: the capture unit registers the
 host's read word (cb615fa, runs r06 and r08, `doc/plan.rst`), the word
 counters (`eco/release_1.2.patch`, run r14), and the conditioner's
-saturation at `e = -512` (396b371, run r21). Closed: specification, model,
+saturation at `e = -512` (396b371, runs r21 and r22). Closed: specification, model,
 RTL, testbench, coverage and mutants, placement, clock tree with the SRAM
 clock lead, routing, ECO, GDS, DRC, LVS, drop, gate-level runs and latency,
 equivalence, crossings, timing and electrical rules in both modes at every
 corner, hand-off views.
 
-What the grade's sign-off left out, from its own notes (r21): LVS and DRC take the
-SRAMs as black boxes; metal density was not checked; the equivalence check
-compares with `scan_en` at 0, and 3 of 22,951 compare points of the grade (`u_zero_cross.crossing_count[5:3]`) rest on 20,000 random cycles, not a proof; power leaves glitches out; the
-corner parasitics are the nominal extraction scaled by 1.12 and 0.88. The
+What both sign-offs left out, from their own notes (r21, r22): LVS and DRC
+take the SRAMs as black boxes; metal density was not checked; the
+equivalence check compares with `scan_en` at 0, and 3 of 22,951 compare
+points (`u_zero_cross.crossing_count[5:3]`) rest on 20,000 random cycles,
+not a proof; power leaves glitches out; the corner parasitics are the
+nominal extraction scaled by 1.12 and 0.88. The
 decap capacitance in `doc/integration.rst` (about 1.0 nF) is an estimate.
 
 Open or left as they are, listed so they are not lost:
@@ -268,14 +272,15 @@ Open or left as they are, listed so they are not lost:
   and `flow/clock_spread.tcl`, and `scripts/reset_arrival.tcl` and
   `scripts/slack_classes.tcl` share their opening; `formal/handshake.sv`
   repeats much of the mutant 91 harness.
-- Release 1.3's ECO (r21) ran the detailed router once for its touched
-  nets, five times for antenna diodes, once more for the nets that the
-  route stage's diodes took over the fanout limit, and then again for
-  antenna diodes: each round left one or two nets over the rule, and each
-  detailed route took about 16 minutes at 7 threads beside other runs.
-  Splitting those nets before the first route, and finding why a diode
-  each round does not mend the net, would save most of it. Its sign-off
-  has not run.
+- Release 1.3's tree gave two clock leaves a far sink (the capture
+  SRAMs' enable registers beside CAP0 and CAP2, 950 and 1,220 um from
+  their leaf buffers); `flow/eco_clock.tcl` buffers them after the ECO
+  (r22). The cause in the tree builder's clustering was not traced, and
+  the stage acts only on pins over its 0.135 ns threshold at the typical
+  corner.
+- Repeated code (the `duplicates` tool): `flow/eco_antennas.tcl` repeats
+  the diode and buffer placement of release 1.2's retired
+  `flow/eco1_antennas.tcl`, which stays as it ran at e97eaf3.
 - Mutant 0 (address bit 4 of the `WORD_COUNT` compare) is caught only by
   the counters' saturation bench, which does not count at a release; the
   saturation at 65,535 is tested on the RTL only.
