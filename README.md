@@ -35,8 +35,9 @@ Release 1.3's sign-off (run r22, `runs/r22_release.rst`):
 
     SIGNOFF PASS ldv_top: 30 passed; not applicable: frozen, levels, faults, record
 
-and every own check passed on its layout.  `--release` was not run on release 1.3 (its sign-off took 70 minutes, most of it in the kit's DRC decks, and ended too close to the end of this work). The grade's
-sign-off (run r21, `runs/r21_release.rst`) gave `SIGNOFF PASS ldv_top_175:
+and every own check passed on its layout. `signoff run --release` has not
+been run on release 1.3, since its sign-off alone took 70 minutes, most of
+it in the kit's DRC decks. The grade's sign-off (run r21, `runs/r21_release.rst`) gave `SIGNOFF PASS ldv_top_175:
 31 passed`, and 32 with `--release`.
 
 ## Release 2.1: the 175 MHz grade
@@ -278,6 +279,14 @@ Open or left as they are, listed so they are not lost:
   (r22). The cause in the tree builder's clustering was not traced, and
   the stage acts only on pins over its 0.135 ns threshold at the typical
   corner.
+- Release 1.3: `signoff run --release` has not been run; its port skew
+  is 0.500 ns where release 1.2's was 0.279 ns (met, not traced); and
+  `doc/integration.rst` keeps release 1.1's clock insertion delays,
+  Liberty arcs, scan chain lengths and decap counts, since
+  `scripts/integration_figures.sh` was not run on release 1.3's build.
+  Its ECO database (`5_5_eco.odb`) in r22 came from a split of one make
+  rule into two, not from a build in one go; a build from an empty
+  `build/` runs both rules.
 - Repeated code (the `duplicates` tool): `flow/eco_antennas.tcl` repeats
   the diode and buffer placement of release 1.2's retired
   `flow/eco1_antennas.tcl`, which stays as it ran at e97eaf3.
